@@ -29,6 +29,7 @@ BANK_GRT_INPUTS = $(BANK_KEYS)/cts.key flow/sdu_bank/pre_global_route.tcl \
 	flow/sdu_bank/post_global_route.tcl
 BANK_ROUTE_INPUTS = $(BANK_KEYS)/grt.key
 BANK_FINAL_INPUTS = $(BANK_KEYS)/route.key flow/sdu_bank/post_final_report.tcl \
+	flow/sdu_bank/pre_final_report.tcl flow/common/via_widths.tcl \
 	flow/common/report_figures.tcl
 BANK_VIEWS_INPUTS = $(BANK_KEYS)/final.key flow/common/write_views.tcl
 BANK_VIEWS := build/sdu_bank/views
@@ -95,8 +96,11 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_KEYS)/route.key $(BANK_RESULTS)/5_1_grt.odb
 	$(ORFS_BANK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, parasitics, report and GDS
+# The finishing hook narrows the SRAM grid's via plates (M4.W.3) on the routed
+# database. It is named here, not in closure.mk, so that a change to it
+# redoes the finishing stage alone.
 $(BANK_RESULTS)/6_final.odb: $(BANK_KEYS)/final.key $(BANK_RESULTS)/5_route.odb
-	$(ORFS_BANK) do-finish
+	$(ORFS_BANK) do-finish PRE_FINAL_REPORT_TCL=$(abspath flow/sdu_bank/pre_final_report.tcl)
 
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 	$(ORFS_BANK) do-gds

@@ -4,7 +4,7 @@ TOP_BUILD := build/flow_top
 TOP_BANK_VIEWS ?= build/sdu_bank/views
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/sdu_bank.lef
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/sdu_top/base
-TOP_ORFS = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sdu_top/config.mk NUM_CORES=4 \
+TOP_ORFS = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sdu_top/config.mk NUM_CORES=8 \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) TOP_BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) $(TOP_ORFS_ARGS)
 
 .PHONY: top-plan top-synth top-floorplan top-gp top-place top-cts top-route top-final top-picture top-signoff top-timing top-bumps top-clean

@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff
 BANK_SYNTH_V := build/flow/results/asap7/sdu_bank/base/1_2_yosys.v
 BANK_PLACED := build/flow/results/asap7/sdu_bank/base/3_place.odb
 
-.PHONY: signoff-function signoff-early-bank signoff-early-top ci
+.PHONY: signoff-function signoff-early-bank signoff-early-top ci signoff bank-signoff
 
 # Lock, design description, bench, coverage and mutants at both levels
 signoff-function:
@@ -38,4 +38,27 @@ ci:
 		else failed=$$((failed + 1)); echo "ci: make $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off run of the partition on its final database
+bank-signoff: bank-views
+	signoff run signoff/sdu_bank.toml --out $(SIGNOFF_OUT)/sdu_bank -j 4
+
+# Both levels from their sources to GDS, the sign-off command on each, then
+# the project's own checks of the targets that sign-off does not measure and
+# the bad case of each, every step counted
+SIGNOFF_STEPS := bank-signoff top-final top-signoff \
+	top-flat-timing top-clock-insertion top-channels check-slvt check-utilization \
+	check-port-budgets scan-flush-bank scan-flush-top four-state \
+	top-flat-timing-bad top-clock-insertion-bad top-channels-bad check-slvt-bad \
+	check-utilization-bad check-port-budgets-bad scan-flush-bad bank-check-floorplan-bad
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: make $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "signoff: make $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

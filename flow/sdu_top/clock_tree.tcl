@@ -201,3 +201,107 @@ proc sram_clock_pins {net} {
   }
   return $pins
 }
+
+# Split clock leaves that run too far
+# A leaf net whose sinks are all register clock pins, and whose driver and
+# sinks span more than LIMIT um (width plus height), gives its half of the
+# registers farther from the driver, cut at the median along the longer side,
+# to a copy of the driving buffer at their centroid. The copy hangs on the
+# driver's own input net, so that both halves keep the same number of stages.
+# Both nets are checked again. The tree builder leaves such leaves in the
+# margin strips, where a few registers lie along a long, thin area.
+proc leaf_span_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_um [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc split_long_leaves {limit} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend queue $net
+    }
+  }
+  set splits 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+          set leaf 0
+        }
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "NULL" || !$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set parent [input_net [$driver getInst]]
+    if {$parent eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set span [leaf_span_um $net]
+    if {$span <= $limit} {
+      continue
+    }
+    # Cut along the longer side at the median, and move the far half
+    lassign [centre_um [[$driver getInst] getBBox]] driver_x driver_y
+    set points {}
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [centre_um [[$iterm getInst] getBBox]] x y
+      lappend points [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set low [lrange $points 0 [expr {$half - 1}]]
+    set high [lrange $points $half end]
+    set driver_coordinate [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set middle [lindex $points $half $axis]
+    set far [expr {$driver_coordinate < $middle ? $high : $low}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $far {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set name "[$net getName]_split"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set name "${name}_$splits"
+    add_clock_buffer $name [[[$driver getInst] getMaster] getName] [expr {$sum_x / [llength $far]}] \
+      [expr {$sum_y / [llength $far]}] $parent
+    set new_net [$block findNet ${name}_net]
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "clock_tree: leaf %s spans %.1f um, %d of %d registers to %s" \
+      [$net getName] $span [llength $far] [llength $sinks] $name]
+    incr splits
+    lappend queue $net $new_net
+  }
+  puts "clock_tree: $splits long leaves split"
+  return $splits
+}

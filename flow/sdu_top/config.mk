@@ -9,7 +9,8 @@ export DESIGN_NAME = sdu_top
 export DESIGN_NICKNAME = sdu_top
 export PLATFORM = asap7
 export WORK_HOME ?= $(TOP_ROOT)/build/flow_top
-export NUM_CORES = 4
+# Pinned, so that every run repeats exactly
+export NUM_CORES = 8
 
 # Partition views, from the partition flow unless given on the command line
 TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/sdu_bank/views
@@ -110,6 +111,19 @@ export CLOCK_NDR_LAYERS = M5 M6 M7
 
 # Hold margin in ps, kept for the few ps that flat timing reads worse
 export HOLD_SLACK_MARGIN = 5
+
+# Slew and load margins of the flow's design repair, in percent
+# Without them, 52 pins read over Liberty's 0.32 ns at SS on sign-off's
+# extraction (up to 0.44 ns, mostly scan-enable nets of the update repeaters
+# and the dispatch buffer), which the global-route estimate had passed.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
+# Clock leaves
+# A leaf whose registers span more than this many um gets a copy of its
+# buffer for its far half. The north margin's leaf spanned 92 um and broke
+# the 60 ps clock slew limit at TT at four registers.
+export CLOCK_LEAF_SPAN = 60
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl

@@ -30,7 +30,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -macro -cells sdu_bank -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Join the SRAMs' M4 pins to the M5 straps that cross them
+# Give the SRAMs a grid of their own up to the M7 straps
+# Their supply pins are M4 bars across the macro, 0.768 um apart. With only
+# the core grid's M5 straps (5.4 um) and M6 straps (21.6 um), the current of
+# the east region's SRAMs left through a few straps and dropped 5.5% (VDD)
+# and 5.8% (VSS) against 2.5%. Over each SRAM, M5 straps cross every bar at a
+# 1.08 um pitch and M6 straps at 5.4 um take them to the M7 straps. The M5
+# straps keep the width of 0.12 um: at 0.216 um pdngen's wide via gives the
+# M4 bar a plate 0.096 um tall, which breaks rule M4.W.3.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram_256x128} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
+# Split the clock leaves that run too far, ahead of the balancing below
+split_long_leaves $::env(CLOCK_LEAF_SPAN)
+estimate_parasitics -placement
+
 # Trim the west partition pair to the east pair's arrival
 set partition_pins {}
 foreach side {west east} {
