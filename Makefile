@@ -12,6 +12,6 @@ include mk/flow.mk
 include mk/flow_top.mk
 include mk/signoff.mk
 include mk/model.mk
--include mk/scan.mk
--include mk/targets.mk
+include mk/scan.mk
+include mk/targets.mk
 

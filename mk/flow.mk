@@ -175,5 +175,10 @@ bank-report: $(BANK_RESULTS)/3_place.odb
 	done
 
 # CI: the partition through global placement, then its checks
+# Show that the finishing hook refuses an M4 via plate that it cannot narrow
+.PHONY: bank-via-widths-bad
+bank-via-widths-bad:
+	openroad -exit tests/cases/via_widths_bad.tcl
+
 .PHONY: bank-ci
-bank-ci: bank-place bank-check-place bank-check-floorplan bank-check-floorplan-bad
+bank-ci: bank-place bank-check-place bank-check-floorplan bank-check-floorplan-bad bank-via-widths-bad

@@ -51,7 +51,8 @@ SIGNOFF_STEPS := bank-signoff top-final top-signoff \
 	top-flat-timing top-clock-insertion top-channels check-slvt check-utilization \
 	check-port-budgets scan-flush-bank scan-flush-top four-state \
 	top-flat-timing-bad top-clock-insertion-bad top-channels-bad check-slvt-bad \
-	check-utilization-bad check-port-budgets-bad scan-flush-bad bank-check-floorplan-bad
+	check-utilization-bad check-port-budgets-bad scan-flush-bad bank-check-floorplan-bad \
+	bank-via-widths-bad
 
 signoff:
 	@passed=0; failed=0; \
