@@ -44,7 +44,7 @@ top-picture:
 
 # Whole sign-off run of the top
 top-signoff:
-	signoff run signoff/sdu_top.toml --out build/signoff/sdu_top -j 4
+	signoff run signoff/sdu_top.toml --out build/signoff/sdu_top -j 8
 
 # Slow-corner timing of the latest placed database
 top-timing:
@@ -120,3 +120,22 @@ top-channels-bad:
 	@cat $(TOP_BUILD)/channels_bad.log
 	@grep -q "between columns: 14.256 um, FAIL" $(TOP_BUILD)/channels_bad.log
 	@echo "the channel check rejects the wide gap, as it must"
+
+# Timing ECO on the routed top
+# Slew, load and hold are repaired on the flow's own extraction of the
+# routed database, the changed nets routed again, and the final report and
+# GDS written in the variant eco, which sign-off reads. The hold margin is
+# 12 ps because flat timing measures the input ports against the mean clock
+# arrival of both levels, about 11 ps earlier at FF than the top's own.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/sdu_top/eco
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_source.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_source.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_source.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sdu_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=12
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

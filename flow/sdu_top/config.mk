@@ -80,7 +80,7 @@ export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
 # Scan: four core chains and one APB chain on scan_in[20:16], stitched by location
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = clk 4 pclk 1
 export SCAN_FIRST_PORT = 16
 export SCAN_ENABLE_PORT = scan_en
@@ -109,8 +109,10 @@ export MACRO_CLOCK_EARLY = 25
 export CLOCK_LAYERS = M5-M7
 export CLOCK_NDR_LAYERS = M5 M6 M7
 
-# Hold margin in ps, kept for the few ps that flat timing reads worse
-export HOLD_SLACK_MARGIN = 5
+# Hold margin in ps, kept for the few ps that flat timing and sign-off's
+# extraction read worse. At 5 ps, sign-off found one input path of run 10
+# 0.6 ps short at FF.
+export HOLD_SLACK_MARGIN = 10
 
 # Slew and load margins of the flow's design repair, in percent
 # Without them, 52 pins read over Liberty's 0.32 ns at SS on sign-off's
