@@ -103,9 +103,11 @@ First review
      - Fire, configuration, response and scan pins move to the outer edge and
        run in margins of about 14 um. The configuration bus is shared. No
        channel or margin is planned above 70% of its adjusted tracks.
-     - Global-route congestion of the top per channel (``runs/sdu_top_route.rst``):
-       spine mouth 46%, spine west of the east column 25%, margins 34% and 27%
-       at their east ends, column gap 10%, no overflow
+     - Global-route congestion of the top per channel (``runs/sdu_top_route.rst``,
+       ``runs/sdu_top_route_2.rst``): in run 11, with the east update
+       repeaters in the spine, spine mouth 62%, spine west of the east
+       column 67%, margins 34% and 25% at their east ends, column gap 35%
+       and 12%, no overflow. ``make top-channels`` checks the channel widths
    * - R10
      - Four class-0 fires in one cycle make the last one reach its port at
        cycle 17, and one repeater stage on each long path pushes it past 19.
@@ -124,9 +126,11 @@ First review
      - The split is 0.5% for each partition and 2.5% for the top. Each bump is
        modelled as points on the straps under its pad. A partition is fed at
        the M7 strap crossings.
-     - The first ``ir`` run of the partition reads 1.79% on VDD and 0.77% on
-       VSS against its 0.5% share, at the SRAMs (``runs/sdu_bank_signoff_1.rst``):
-       open. The top's ``ir`` run is not yet made
+     - Sign-off's ``ir`` at each level. Partition: 0.34% VDD and 0.43% VSS
+       against 0.5% (RUN-3, ``runs/sdu_bank_signoff_3.rst``), fed at the M7
+       crossings. Top, fed at points on the M9 straps under each bump: 1.21%
+       VDD and 1.08% VSS against 2.5% in run 11, after 5.5% in run 7
+       (``runs/sdu_top_route_2.rst``). Passes
    * - R12
      - Every pin of ``fakeregfile_128x64`` is on its 33.6 um edge, so a row of
        four facing the spine needs a 90-degree turn and 134 um of edge.
@@ -149,9 +153,10 @@ First review
        and the hold buffers that repair still adds are counted.
      - Partition: 1,154 hold buffers, none on an SRAM input, with each SRAM
        clocked 30 ps early at FF (``runs/sdu_bank_cts.rst``), 1,275 in the
-       signed-off partition. Top: 839, all BUFx2 (744 after the tree and 95
-       after global route), with the SRAM branch built by hand
-       (``runs/sdu_top_route.rst``), not yet split by SRAM input
+       signed-off partition. Top run 11: 1,099 after the tree and global
+       route (all BUFx2 but one BUFx8) and 349 more in its timing ECO, with
+       the SRAM branch built by hand (``runs/sdu_top_route_2.rst``). Top
+       hold buffers are not yet split by SRAM input
 
 Second review
 -------------

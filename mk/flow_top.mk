@@ -40,7 +40,7 @@ top-final: top-plan
 
 # Picture of the routed layout
 top-picture:
-	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP_BUILD)/sdu_top.png -r flow/sdu_top/layout_png.py
+	klayout -zz -rd gds=$(TOP_ECO_RESULTS)/6_final.gds -rd png=$(TOP_BUILD)/sdu_top.png -r flow/sdu_top/layout_png.py
 
 # Whole sign-off run of the top
 top-signoff:
@@ -110,7 +110,7 @@ top-clock-insertion-bad:
 
 # Channels between the partitions on the routed top
 top-channels:
-	$(PYTHON_EXE) tests/channel_widths.py --def $(TOP_RESULTS)/6_final.def --lef $(TOP_BANK_LEF)
+	$(PYTHON_EXE) tests/channel_widths.py --def $(TOP_ECO_RESULTS)/6_final.def --lef $(TOP_BANK_LEF)
 
 # Show that the channel check fails on columns 14 um apart
 top-channels-bad:
@@ -122,7 +122,7 @@ top-channels-bad:
 	@echo "the channel check rejects the wide gap, as it must"
 
 # Timing ECO on the routed top
-# Slew, load and hold are repaired on the flow's own extraction of the
+# Slew, load, setup and hold are repaired on the flow's own extraction of the
 # routed database, the changed nets routed again, and the final report and
 # GDS written in the variant eco, which sign-off reads. The hold margin is
 # 12 ps because flat timing measures the input ports against the mean clock
@@ -136,6 +136,6 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_source.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sdu_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=12
+		ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

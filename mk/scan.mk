@@ -2,7 +2,7 @@
 
 SCAN_BUILD := build/scan
 SCAN_BANK_NETLIST ?= build/flow/results/asap7/sdu_bank/base/6_final.v
-SCAN_TOP_NETLIST ?= build/flow_top/results/asap7/sdu_top/base/6_final.v
+SCAN_TOP_NETLIST ?= build/flow_top/results/asap7/sdu_top/eco/6_final.v
 SCAN_BAD_CASES := $(sort $(wildcard tests/cases/scan_*.txt))
 SCAN_FLUSH := $(PYTHON_EXE) tests/scan_flush.py
 

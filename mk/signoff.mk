@@ -47,7 +47,7 @@ bank-signoff: bank-views
 # Both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks of the targets that sign-off does not measure and
 # the bad case of each, every step counted
-SIGNOFF_STEPS := bank-signoff top-final top-signoff \
+SIGNOFF_STEPS := bank-signoff top-final top-eco top-signoff \
 	top-flat-timing top-clock-insertion top-channels check-slvt check-utilization \
 	check-port-budgets scan-flush-bank scan-flush-top four-state \
 	top-flat-timing-bad top-clock-insertion-bad top-channels-bad check-slvt-bad \

@@ -7,7 +7,7 @@ TARGETS_BUDGET_TCL = $(dir $(patsubst %/,%,$(dir $(realpath $(shell command -v s
 
 # Inputs, each of which can be given on the command line
 SLVT_PARTITION ?= $(TARGETS_BANK_RESULTS)/6_final.v
-SLVT_TOP ?= $(TARGETS_TOP_RESULTS)/6_final.v
+SLVT_TOP ?= build/flow_top/results/asap7/sdu_top/eco/6_final.v
 UTIL_SYNTH ?= $(TARGETS_BANK_RESULTS)/1_synth.odb
 UTIL_FLOORPLAN ?= $(TARGETS_BANK_RESULTS)/2_floorplan.odb
 UTIL_FINAL ?= $(TARGETS_BANK_RESULTS)/6_final.odb

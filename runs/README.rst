@@ -91,6 +91,16 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,171
      - ``sdu_bank_signoff_2.rst``
+   * - sdu_bank, RUN-3 (via fix at finishing)
+     - 9cbbe69
+     - GDS, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 3,171
+     - ``sdu_bank_signoff_3.rst``
    * - sdu_top, placement before the RTL fixes
      - 4e562b1
      - global placement
@@ -131,3 +141,43 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0 router, 783 M4.W.3 in the deck
      - 43,879 with macros
      - ``sdu_top_route.rst``
+   * - sdu_top, run 8 (stopped)
+     - 9cbbe69
+     - final report (PSM-0069)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``sdu_top_route_2.rst``
+   * - sdu_top, run 9 (stopped)
+     - 9cbbe69
+     - detailed route
+     - +3.6 at global route
+     - 0
+     - +3.6 at global route
+     - 0
+     - n/a
+     - 2,993
+     - ``sdu_top_route_2.rst``
+   * - sdu_top, run 10
+     - b139808, earlier grid
+     - GDS, sign-off run
+     - +12.0
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - 3,091
+     - ``sdu_top_route_2.rst``
+   * - sdu_top, run 11 and its ECO
+     - see README
+     - GDS, SIGNOFF PASS
+     - +13.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,147
+     - ``sdu_top_route_2.rst``

@@ -50,17 +50,53 @@ spine's soft blockage as fixed area inside the fence::
 so the move is made once, in the hook after global placement, and the
 detailed placer keeps the cells there.
 
-==================================  ============  ============  ============
-Figure at global route              Run 7         Run 9         Run 10
-==================================  ============  ============  ============
-Setup WNS at SS                     +13.6         +3.6          +0.9
-Hold WNS at FF                      n/a           +3.6          +4.9
-Register skew at SS                 52.2          69.1          48.7
-Hold buffers (tree and route)       744 + 95      1,130         641
-Spine mouth use                     46%           45%           63%
-Spine, west of the east column      25%           27%           67%
-Cells                               n/a           20,758        21,064
-==================================  ============  ============  ============
+Run 10 went to GDS. Its flow is that of commit b139808 with an earlier
+grid (M6 at 10.8 um, M8 and M9 at 10.8 um, M5 straps alone over every SRAM)
+and a hold margin of 5 ps. Its sign-off run cleared every miss of
+run 7 that the new views and the via fix address: no M4.W.3 marker, no LVS
+short, the partition LEF as built, clock slew within 60 ps. Three misses
+were left::
 
-Times are in ps. The spine now carries the update data of the east column
-to the repeaters, and its use rises to 67%, under the 70% planned.
+    fail hold/func/FF: -0.000643 ns (at least 0), ing3_data[63] to g_ingress[3].u_ingress.u_skid.spare_data[62]$_DFF_P_/D
+    fail slew/func/SS: 1 pins over; worst _13983_/Y 0.3206 ns (at most 0.32)
+    fail drop/VDD: 2.6603 % (at most 2.5), 18.6 mV at u_fire_queue.g_dispatch_class[2].u_queue.u_sram.u_macro
+
+The SRAM's own terminal read 0.7 points more than the cells beside it, and
+those read about 1.9%. Run 11 therefore doubles the M8 and M9 straps (1.6 um
+at 5.4 um, the layers' 2.0 um width limit leaving no room to widen them),
+gives the two narrow SRAM types different grids (the fire-queue
+``fakeregfile_64x64`` gets M6 and M7 straps at 5.4 um of its own, joined to
+M8, and the descriptor ``fakeram_256x128``, whose M7 straps left an
+unrepaired channel at the die's north edge, keeps M5 alone), and raises the
+flow's hold margin from 5 to 10 ps. The bump feed points are written again
+from the new M9 straps (``make top-bumps``).
+
+``make top-eco`` then repairs the routed database on the flow's own
+extraction: slew and load with a margin, setup at 5 ps, hold at 12 ps, a
+detailed placement, and detailed routing of the nets whose cells were
+added, resized or moved. On run 10 it cleared hold and slew (sign-off then
+missed only ir and record). On run 11 a slew margin of 10% left one pin at
+0.3249 ns in sign-off's extraction, and 20% cleared it::
+
+    repair_count: eco hold buffers 349, other new cells 17
+    eco: 1162 nets to route again
+
+==================================  ============  ============  ============  ============
+Figure                              Run 7         Run 9 (GRT)   Run 10        Run 11 + ECO
+==================================  ============  ============  ============  ============
+Setup WNS at SS, sign-off           +102.5        n/a           +12.0         +13.0
+Hold WNS, sign-off                  +2.0          n/a           -0.6          +7.5
+Slew misses at SS                   52            n/a           1             0
+IR drop VDD / VSS                   5.53 / 5.80   n/a           2.66 / 2.69   1.21 / 1.08
+DRC markers (sampled windows)       783 M4.W.3    n/a           0             see below
+LVS shorts                          1             n/a           0             see below
+Register skew at SS, flow           52.2 (GRT)    69.1 (GRT)    43.3          61.6
+Hold buffers                        839           1,130 (GRT)   641           1,448
+Spine mouth / west spine use        46% / 25%     45% / 27%     63% / 67%     62% / 67%
+Cells                               n/a           20,758        21,064        21,861
+==================================  ============  ============  ============  ============
+
+Times are in ps, and setup and hold come from sign-off's own runs. Hold for
+run 11 is the worst of every mode and corner. The spine now carries the
+update data of the east column to the repeaters, and its use rises to 67%,
+under the 70% planned.

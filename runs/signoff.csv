@@ -15,3 +15,20 @@ sdu_bank,setup_slack_ns,0.032615
 sdu_bank,synth_cells,17470
 sdu_bank,timed_endpoints,17498
 sdu_bank,wire_length_um,144156
+sdu_top,bench_cycles,21980
+sdu_top,bench_dispatch_rate_milli,1000
+sdu_top,bench_fire_latency_cycles,17
+sdu_top,bench_update_rate_milli,1000
+sdu_top,cell_area_um2,3146.76
+sdu_top,core_area_um2,66134.9
+sdu_top,die_area_um2,67303.6
+sdu_top,excepted_endpoints,424
+sdu_top,exceptions,12
+sdu_top,hold_slack_ns,0.010109
+sdu_top,max_delays_ns,1.176
+sdu_top,period_ns,1.176
+sdu_top,power_mw,185.952
+sdu_top,setup_slack_ns,0.013049
+sdu_top,synth_cells,15762
+sdu_top,timed_endpoints,19916
+sdu_top,wire_length_um,389933

@@ -2,9 +2,10 @@ include = ["signoff/sdu_top.limits.toml", "flow/sdu_top/power_sources.toml"]
 design = "design.json"
 
 [files]
+# The routed top after its timing ECO (make top-eco)
 synth = "build/flow_top/results/asap7/sdu_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/sdu_top/base/6_final.odb"
-gds = "build/flow_top/results/asap7/sdu_top/base/6_final.gds"
+odb = "build/flow_top/results/asap7/sdu_top/eco/6_final.odb"
+gds = "build/flow_top/results/asap7/sdu_top/eco/6_final.gds"
 
 # Hardened partition, four copies
 [[macro]]

@@ -38,8 +38,9 @@ set before [placement_record]
 set cells_before_eco [record_instances]
 global_route -start_incremental
 
-# Repair slew, load and hold on the extracted parasitics
+# Repair slew, load, setup and hold on the extracted parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 check_placement -verbose
