@@ -172,7 +172,7 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 3,091
      - ``sdu_top_route_2.rst``
    * - sdu_top, run 11 and its ECO
-     - see README
+     - 58bde92
      - GDS, SIGNOFF PASS
      - +13.0
      - 0
