@@ -88,8 +88,8 @@ Setup WNS at SS, sign-off           +102.5        n/a           +12.0         +1
 Hold WNS, sign-off                  +2.0          n/a           -0.6          +7.5
 Slew misses at SS                   52            n/a           1             0
 IR drop VDD / VSS                   5.53 / 5.80   n/a           2.66 / 2.69   1.21 / 1.08
-DRC markers (sampled windows)       783 M4.W.3    n/a           0             see below
-LVS shorts                          1             n/a           0             see below
+DRC markers (sampled windows)       783 M4.W.3    n/a           0             0
+LVS shorts                          1             n/a           0             0
 Register skew at SS, flow           52.2 (GRT)    69.1 (GRT)    43.3          61.6
 Hold buffers                        839           1,130 (GRT)   641           1,448
 Spine mouth / west spine use        46% / 25%     45% / 27%     63% / 67%     62% / 67%
@@ -100,3 +100,29 @@ Times are in ps, and setup and hold come from sign-off's own runs. Hold for
 run 11 is the worst of every mode and corner. The spine now carries the
 update data of the east column to the repeaters, and its use rises to 67%,
 under the 70% planned.
+
+The whole sign-off run of run 11 and its ECO ended::
+
+    SIGNOFF PASS sdu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It was made with ``--record``, which wrote the top's row of
+``runs/signoff.csv``. The project's own checks on the same build (commit
+58bde92):
+
+===========================================  ==================================  ======
+Check                                        Result                              Status
+===========================================  ==================================  ======
+Flat setup, func and shift, SS and FF        +13.0 ps (func SS)                  pass
+Flat hold, SS and shift FF                   +0.3 ps (func SS), +0.7 ps (shift)  pass
+Flat hold, func FF                           -3.6 ps, 30 input-port paths        miss
+Clock insertion, SS                          483.6 ps against 595 ps             pass
+Skew with SRAM pins                          129.7 ps against 100 ps             miss
+Channel widths                               11.88 and 11.664 um                 pass
+Partition port budgets                       74 of 868 ports over                miss
+SLVT share                                   15.6% for the chip                  pass
+===========================================  ==================================  ======
+
+The flat hold misses are paths from input ports to the ingress registers.
+Flat timing measures the SDC's input delays against the mean clock arrival
+of both levels, which the partitions' flops pull about 10 ps earlier at FF
+than the top's own registers, against which sign-off reads +7.5 ps.
