@@ -127,7 +127,9 @@ top-channels-bad:
 # GDS written in the variant eco, which sign-off reads. The hold margin is
 # 12 ps because flat timing measures the input ports against the mean clock
 # arrival of both levels, about 11 ps earlier at FF than the top's own.
-TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/sdu_top/eco
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_HOLD_MARGIN ?= 12
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/sdu_top/$(TOP_ECO_VARIANT)
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -135,7 +137,7 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_source.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_source.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sdu_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/sdu_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds

@@ -126,3 +126,9 @@ The flat hold misses are paths from input ports to the ingress registers.
 Flat timing measures the SDC's input delays against the mean clock arrival
 of both levels, which the partitions' flops pull about 10 ps earlier at FF
 than the top's own registers, against which sign-off reads +7.5 ps.
+A second ECO with 18 ps of hold margin, to cover that shift, put 2,447 hold
+buffers on the routed top and 6,376 nets up for routing again, and was
+stopped before routing. The misses stay open, since the top's own sign-off
+holds these paths with +7.5 ps, and the flat check's reference for the
+ports is the one to settle first.
+
