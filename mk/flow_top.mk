@@ -89,12 +89,16 @@ top-flat-timing-bad:
 	@grep '^flat:' $(TOP_BUILD)/checks/flat_timing_bad.log
 	@echo "flat timing rejects the bad case, as it must"
 
-# Insertion from the corner pin to every flop and SRAM pin of both levels, and skew, at SS
+# Insertion from the corner pin to every flop and SRAM pin of both levels, and skew, at SS and FF
+# Each corner's arrivals are written to arrivals_CORNER.txt for the tree's analysis.
 top-clock-insertion:
 	@mkdir -p $(TOP_BUILD)/checks
-	@$(TOP_FLAT) FLAT_CORNER=SS FLAT_MODE=func sta -no_init -exit tests/clock_insertion.tcl \
-		2>&1 | tee $(TOP_BUILD)/checks/clock_insertion.log | grep '^flat:'
-	@grep -q "^flat: PASS" $(TOP_BUILD)/checks/clock_insertion.log
+	@status=0; for corner in SS FF; do \
+		$(TOP_FLAT) FLAT_CORNER=$$corner FLAT_MODE=func CLOCK_DUMP=$(TOP_BUILD)/checks/arrivals_$$corner.txt \
+			sta -no_init -exit tests/clock_insertion.tcl \
+			2>&1 | tee $(TOP_BUILD)/checks/clock_insertion_$$corner.log | grep '^flat:'; \
+		grep -q "^flat: PASS" $(TOP_BUILD)/checks/clock_insertion_$$corner.log || status=1; \
+	done; exit $$status
 
 # Show that the insertion check fails on a clock that arrives 300 ps late at the pin
 top-clock-insertion-bad:

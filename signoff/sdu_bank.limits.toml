@@ -32,3 +32,10 @@ top_supply_layer = "M6"
 # Macro power for IR analysis (estimate)
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
+
+# Outline at RTL freeze: die 113.184 x 75.6 um, core at 52% starting
+# utilization; the same in every instance and after the late change
+[[goal]]
+figure = "die_area_um2"
+min = 8556.0
+max = 8557.5

@@ -101,3 +101,8 @@ min = 1000
 [[goal]]
 figure = "bench_fire_latency_cycles"
 max = 19
+
+# Outline at RTL freeze: die 352.08 x 191.16 um, about 2:1; it may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 67304.5

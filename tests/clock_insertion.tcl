@@ -43,6 +43,17 @@ foreach pin $pins {
 }
 puts "flat: [llength $registers] register pins and [llength $macros] SRAM pins on clk"
 
+# Write every arrival to a file when asked, for the tree's analysis
+set dump [flat_env CLOCK_DUMP ""]
+if {$dump ne ""} {
+  set stream [open $dump w]
+  foreach item [concat $registers $macros] {
+    puts $stream [format "%.2f %s" {*}$item]
+  }
+  close $stream
+  puts "flat: wrote $dump"
+}
+
 # Report the spread by level and in all
 set failed 0
 set all [lsort -real -index 0 [concat $registers $macros]]

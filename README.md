@@ -19,13 +19,15 @@ SRAMs in facing pairs in the east region. The routed partition alone is in
 
 ## Status
 
-Both levels are signed off. `sdu_bank` gives SIGNOFF PASS with 28 checks
-(RUN-3, commit 9cbbe69, `runs/sdu_bank_signoff_3.rst`), and `sdu_top` gives
-SIGNOFF PASS with 29 checks on top run 11 and its timing ECO (commit
-58bde92, `runs/sdu_top_route_2.rst`), with the pending list empty. RTL
-freeze is declared at commit 2117335, the last commit that changes the RTL:
-from here on an RTL change needs a reason from a report, a review finding or
-a failing test.
+Both levels give SIGNOFF PASS: `sdu_bank` with 28 checks (RUN-3, commit
+9cbbe69, `runs/sdu_bank_signoff_3.rst`) and `sdu_top` with 29 checks on top
+run 11 and its timing ECO (commit 58bde92, `runs/sdu_top_route_2.rst`). The
+design is signed off only once one `make signoff` run from a clean checkout
+passes at every level with every own check, and that has not happened yet:
+three own checks miss, and each stands in `signoff/pending` under a key of
+its own with its figure. RTL freeze is declared at commit 2117335, the last
+commit that changes the RTL: from here on an RTL change needs a reason from
+a report, a review finding or a failing test.
 
 The project's own checks of the targets that sign-off does not measure pass
 in part. Flat setup across both levels, channel widths, SLVT share,
