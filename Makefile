@@ -15,3 +15,5 @@ include mk/model.mk
 include mk/scan.mk
 include mk/targets.mk
 
+-include mk/eco.mk
+-include mk/eco_verify.mk

@@ -8,6 +8,11 @@ partition ``sdu_bank``, and what you see at them, in enough detail to verify
 the unit from its ports. Times are in cycles of ``clk`` unless a clock is
 named.
 
+Two databases of the unit exist. The frozen database is built from the sources
+as they stand at RTL freeze. The ECO database adds over-count detection to the
+partition and differs from the frozen one only as given under `Over-count
+detection`_. Where this page does not name a database, it describes both.
+
 Top-level ports
 ---------------
 
@@ -172,6 +177,9 @@ Each counter holds a 20-bit count, a 20-bit threshold, a 10-bit task index, a
      - 3
      - Nothing: the update is dropped
 
+The fired row is the behaviour of the frozen database. In the ECO database an
+update with a non-zero increment to a fired counter is an over-count instead.
+
 One update gives at most one fire. When a rearmed counter fires and the count
 left after the subtraction still reaches the threshold, the partition inserts
 an update of that counter with increment 0 and the same source, ahead of every
@@ -217,7 +225,7 @@ source.
      - Uncorrectable counter word
      - 3
    * - 2
-     - Reserved for over-count detection
+     - Over-count, ECO database only (reserved in the frozen database)
      - 3
    * - 3
      - Reserved
@@ -549,3 +557,142 @@ Data bit i (0 to 56) takes the i-th position, counting from 1, that is not a
 power of two (3, 5, 6, 7, 9 and so on up to 63). Check bit cj is the XOR of the
 data bits whose position has bit j set. Bit 63 makes the parity of all 64 bits
 even. The all-zero word is therefore a valid idle counter.
+
+Over-count detection
+--------------------
+
+In the ECO database, an update with an increment of 1 or more that finds its
+counter fired (state 2) is an over-count. A fired counter has already reached
+its threshold without rearm, so such an update takes the count past a threshold
+that has been reported. The update gives an error fire and poisons the counter.
+
+An update with increment 0 is never an over-count, because it adds nothing, and
+it leaves a fired counter unchanged in both databases. Counter operations are
+never over-counts. A rearmed counter stays armed when it fires, so its updates
+can't over-count. The re-fire updates that the partition inserts have
+increment 0 and can't over-count either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update of a fired counter
+     - Frozen database
+     - ECO database
+   * - Increment 0
+     - No change, no fire
+     - No change, no fire
+   * - Increment 1 or more
+     - count = min(count + increment, 2^20 - 1), no fire
+     - count = min(count + increment, 2^20 - 1), error fire with code 2, and
+       the state becomes poisoned (3)
+
+The over-count fire carries these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - Code
+     - 2
+   * - Class
+     - 3
+   * - Task
+     - The counter's own task index, as armed
+   * - Index
+     - The global counter index (``fire_index`` is the local index at the
+       partition port, and the top adds the partition as bits 1:0)
+   * - Source
+     - The source of the over-counting update
+
+Unlike the fire of an uncorrectable word, which carries task 0, the over-count
+fire carries the counter's task, because the word is intact. As a class-3 fire
+it goes to the error log and increments ``ERROR_COUNT``, and it is never
+dispatched. ``ERRLOG_POP`` returns code 2 in bits 22:21, and ``ERRLOG_SOURCE``
+the source. A fire that finds the log full is counted and dropped, and the
+counter stays poisoned. In the partition it waits for the fire port like any
+other fire, so none is lost there.
+
+The over-count poisons the counter by its state alone. The count takes the
+offending increment as in the frozen database, and the threshold, task, class
+and rearm flag are kept, so a read shows what the counter held. A counter
+poisoned by an uncorrectable word has every field zero instead, in both
+databases. Later operations act on either as on any poisoned counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Later operation
+     - Effect on the poisoned counter
+   * - Update
+     - Dropped, with no fire, whatever its increment
+   * - Arm
+     - Armed with the new settings and count 0, as for any counter
+   * - Disarm
+     - State idle, every other field kept
+   * - Read
+     - The count, including the offending increment, the threshold, task,
+       class and rearm flag as armed, and state 3
+   * - Inject
+     - As for any counter
+
+Operations on one counter take effect in the order in which the partition
+admits them, one per cycle. This also holds for operations admitted in
+consecutive cycles, where the later one takes the earlier one's result through
+the merge bypass. Each case in which requests meet on one fired counter
+therefore has exactly one outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two updates with non-zero increments, back to back
+     - The first gives the over-count fire, adds its increment and poisons the
+       counter. The second is dropped. One fire
+   * - An update that makes an armed counter without rearm fire, then an
+       update with a non-zero increment
+     - A threshold fire (code 0) for the first and an over-count fire for the
+       second, which poisons the counter
+   * - An arm admitted before the update
+     - The update is added to the newly armed counter, as in the Counters table
+   * - An arm admitted after the update
+     - The over-count fire, then the arm. The counter ends armed with count 0
+   * - A read admitted before the update
+     - Returns the fired counter (state 2 and its count)
+   * - A read admitted after the update
+     - Returns state 3 and the count with the update's increment added
+   * - A disarm admitted before the update
+     - The counter is idle, so the update is added and nothing fires
+   * - A disarm admitted after the update
+     - The over-count fire, then the counter is idle with the count and
+       settings that it held
+
+A counter operation takes the first free slot after it arrives, ahead of the
+notifications that have not yet entered the partition. Seen from APB, either
+order can therefore occur for a notification that arrives at about the same
+time, and the outcome is one of the two given for it.
+
+Where the counter is held makes no difference. A fired counter that is not in
+the coalescing buffer, or whose word is still on its way to the SRAM after an
+eviction, is read with its current word and gives the same over-count. The
+poisoned word is written back on eviction like any other, and a later miss
+reads it poisoned.
+
+An update gives at most one fire, and an uncorrectable word takes precedence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word of the fired counter when the update reads it
+     - Outcome
+   * - No error, or one bit in error (corrected)
+     - Over-count fire (code 2) with the counter's task
+   * - Two bits in error
+     - Fire of an uncorrectable word (code 1, task 0) and the counter
+       poisoned. No over-count fire
+
+``rst_n`` clears every counter to idle by the initialization sweep, poisoned
+ones included, and over-count fires still in the partition or the top are lost
+with the rest of the state, as any fire is. ``presetn`` alone changes no
+counter and no fire.
