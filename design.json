@@ -25,6 +25,7 @@
     "rtl/sdu_fire_queue_class.sv",
     "rtl/sdu_fire_queue_log.sv",
     "rtl/sdu_ingress.sv",
+    "rtl/sdu_repeater.sv",
     "rtl/sdu_reset.sv",
     "rtl/sdu_round_robin.sv",
     "rtl/sdu_skid.sv",

@@ -173,10 +173,10 @@ module sdu_top (
 
   // Repeat the east column's updates beside its spine pins. The crossbar
   // output register can't sit next to both its arbiter and those pins, and
-  // upd_ready must reach its enables within the port budget.
+  // upd_ready must reach the repeater within the port budget.
   for (genvar b = 0; b < 4; b++) begin : g_update
     if (b % 2 == 1) begin : g_repeater
-      sdu_skid #(
+      sdu_repeater #(
         .WIDTH (61)
       ) u_repeater (
         .clk       (clk),
