@@ -74,8 +74,9 @@ threshold 0 is refused because that counter would re-fire without end.
 R1 computes the syndrome of the SRAM word, and R2 corrects a single error or
 flags a double one. Every eviction writes its word back, so a corrected word
 reaches the SRAM when its entry is evicted. A double error makes M poison the
-counter and emit an error fire. An inject operation inverts its chosen bits at
-W1, after the encoder.
+counter and emit an error fire. In the ECO database M also poisons a fired
+counter that takes a non-zero increment (see `Over-count detection`_). An
+inject operation inverts its chosen bits at W1, after the encoder.
 
 Re-fire rule
 ~~~~~~~~~~~~
@@ -97,12 +98,12 @@ Fires, error log and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fire carries its 2-bit code at full width from M through the fire FIFO, the
-fire port and, for error fires, the error log. The frozen design produces only codes 0 and 1,
-but the storage of both bits is kept through synthesis, because over-count
-detection will be added as a partition ECO with the outline and all pins
-unchanged. For the same ECO the partition keeps spare gates and spare scan
-flops (already in the chains) beside the merge logic and the fire FIFO, and at
-least 50 ps of setup slack on the merge loop at SS, about three gate delays.
+fire port and, for error fires, the error log. The frozen database produces
+only codes 0 and 1, but the storage of both bits is kept through synthesis, so
+the over-count fire of the ECO database (code 2) needs no new flop. For the
+same ECO the partition keeps spare gates and spare scan flops (already in the
+chains) beside the merge logic and the fire FIFO, and at least 50 ps of setup
+slack on the merge loop at SS, about three gate delays.
 
 The queue of class 3 is the error log, 64 entries in its SRAM that APB pops.
 A fire that finds it full is dropped, and a saturating 32-bit counter beside
@@ -248,6 +249,113 @@ Edge  Register loaded                         Unit
 ====  ======================================  ==========================
 
 The worst case is derived under `Fire latency derivation`_.
+
+Over-count detection
+--------------------
+
+The ECO database adds over-count detection to ``sdu_bank``, with the outline
+and every pin unchanged, and the top needs no change of its own. What you see
+at the ports, and the outcome wherever operations meet on one counter, is
+given in *Lizardite-SDU interface*, section Over-count detection. The frozen
+sources stay as they are, so that make still rebuilds the frozen database. The
+change is ``eco/sdu_bank_overcount.patch``, which ``make eco-rtl`` applies with
+the other patches in ``eco/`` to a copy of the sources under ``build/eco/src``.
+``make eco-lint`` lints the patched partition with Verilator.
+
+Detection at M
+~~~~~~~~~~~~~~
+
+M finds an over-count when the operation is an update with a readable word,
+the counter's current state is fired and the increment is not zero. The state
+comes through the same bypass select as the threshold, from the M register or,
+when the operation ahead used the same entry, from the F register. An update
+directly behind an over-count therefore sees the poisoned state and is
+dropped, and one directly behind a threshold fire sees the fired state.
+
+An over-count poisons the counter by its state alone. The merge has already
+added the increment to the fired count, saturating at 2^20 - 1, and kept the
+settings, as for every update of a fired counter in the frozen database. The
+result select ahead of the F register therefore only forces both state bits
+to 1. A counter poisoned this way keeps its count, including the offending
+increment, its threshold, task, class and rearm flag, while one poisoned by an
+uncorrectable word has every field zero, as in the frozen database. Later
+operations treat both alike, because the merge tests only the state.
+
+The over-count test starts from flops and runs beside the add, so the carry
+chain is unchanged and the merge loop gains one OR on each state bit at its
+end. The 50 ps reserve on the merge loop is held for this. The slack of the
+ECO database has not yet been measured.
+
+The over-count sets code bit 1 and an uncorrectable word sets bit 0. An
+operation with an uncorrectable word is never an update at M, so the two never
+meet. One OR of the two flags selects class 3 and enters the fire valid. The
+fire takes its task from the word that M merges, which is already poisoned
+(task 0) for an uncorrectable word and is the fired word for an over-count.
+The operation holds its fire place until the fire leaves the port, like any
+fire, so admission and back-pressure are unchanged.
+
+No flop is added. The poisoned state goes through the F register into the
+entry, as every merge result does, and bit 1 of the code already has kept
+flops in each slot of the fire FIFO (``u_code_high``) and at the fire port
+(``u_port_code_high``). Bit 1 enters ``sdu_fire_output`` as a port that the
+frozen netlist ties low, so the fire FIFO needs no gate.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The partition places 48 spare gates beside the merge logic and another 48
+beside the fire FIFO (four sets of the twelve-gate mix each), with four spare
+scan flops in each group. The change was counted with Yosys (``read_slang``)
+and ABC on a liberty that holds only the nine spare cell types (ASAP7 RVT,
+SS). The M-stage cone of ``sdu_coalesce``, from the flops and the two merge
+instances to the merge result and the fire outputs, maps to 269 cells in the
+frozen sources and 299 in the patched ones, so the change costs 30 gates. The
+added logic alone, with the frozen nets as its inputs, maps to 28 gates.
+
+ABC ignores the mix, and its 28 gates include 10 AND2 and 10 NOR2, more than
+one group holds. The change was therefore also mapped by hand into the group
+beside the merge logic. A two-input NOR that the mix lacks is taken from an
+AOI22 or OAI22 with each input wired to two pins. Yosys proves
+``sdu_coalesce`` with these gates in place of the patched lines equivalent to
+the patched ``sdu_coalesce`` (``equiv_induct``, with the entry clock gates
+modelled as open in both), and a wrong gate in the mapping fails that proof.
+
+===============  ====================================================  =====
+Logic            Cells                                                 Gates
+===============  ====================================================  =====
+Increment test   NOR2 on each bit pair (7 NOR2, 3 OAI22), 5 NAND2,     19
+                 2 NOR2 (AOI22), NAND2 and OR2
+Current state    INV of the bypass select, AOI22 and OAI22 for the     3
+                 inverted state bits
+Over-count       AND2, NAND2 and NOR2 with the update flag             3
+Error fire       OR2 of the over-count and the uncorrectable flag,     2
+                 INV for class bit 0, which the frozen netlist
+                 forms from the inverted flag
+State bits       Two OR2                                               2
+Total                                                                  29
+===============  ====================================================  =====
+
+==========  =============  ====  ====
+Spare cell  In the group   Used  Left
+==========  =============  ====  ====
+NAND2x1     8              7     1
+NOR2x1      8              8     0
+INVx2       8              2     6
+AOI22x1     4              3     1
+OAI22x1     4              4     0
+XOR2x1      4              0     4
+AND2x2      4              1     3
+OR2x2       4              4     0
+BUFx2       4              0     4
+Total       48             29    19
+==========  =============  ====  ====
+
+The change fits the group beside the merge logic with 19 gates left, but it
+uses every NOR2, OAI22 and OR2 of that group, so a further change in this cone
+must build its NOR and OR functions from the NAND2, AOI22 and inverters that
+are left. The group beside the fire FIFO and the spare scan flops are not
+used. The added path runs nine gates from the increment flops to the F
+register and has not been timed.
 
 Memories
 --------
@@ -436,6 +544,17 @@ matters (1 to 3 cycles). A second model checks the APB request and response
 crossing with both resets. Their findings, the
 choices their writer had to make and what they leave out are described with
 the models in ``model/murphi/README.rst``.
+
+For the ECO database, ``make eco-model`` runs the pipeline model with
+over-count detection in its counter function, and each fire at M is also
+checked against the fire that the order of admission gives. The runs
+``function``, ``function_evictions`` and ``credit`` pass with 1,503,626,
+12,235,377 and 1,097,730 states. The runs ``rule_overcount_at_merge``,
+``rule_overcount_increment``, ``rule_overcount_refire``,
+``rule_overcount_full_state`` and ``rule_overcount_poisons`` each drop one
+rule of the detection and find a counterexample, as they must. The testbench
+run ``test=overcount`` passes on the patched RTL (``make eco-bench``) and
+fails on the frozen RTL with 605 errors (``make eco-bench-frozen-fails``).
 
 Targets
 -------

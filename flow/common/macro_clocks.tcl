@@ -2,7 +2,7 @@
 #
 # Usage: source macro_clocks.tcl, then
 #   set pins [detach_macro_clocks] before clock_tree_synthesis, and after it
-#   hang_macro_clocks $pins BUFFER EARLY_PS CORNER
+#   hang_macro_clocks $pins BUFFER EARLY_PS CORNER ?PAD?
 
 # Take every macro pin off the clock source nets
 # The tree builder would put the macros on a tree of their own, balanced
@@ -63,9 +63,10 @@ proc clock_arrival_ps {pin corner} {
 # ps ahead of the mean register arrival at CORNER. Arrivals are measured with
 # the budget helpers that the SDC loads, so the SDC must already have been
 # read with ::clock_tree_built set.
-proc hang_macro_clocks {pins buffer_name early corner} {
+proc hang_macro_clocks {pins buffer_name early corner {pad_name BUFx2_ASAP7_75t_L}} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $buffer_name]
+    set pad_master [[ord::get_db] findMaster $pad_name]
 
     # Walk the built trees from the clock ports to their leaf buffers
     set nets {}
@@ -168,20 +169,71 @@ proc hang_macro_clocks {pins buffer_name early corner} {
         $buffer setPlacementStatus PLACED
         incr index
 
+        # Feed the buffer from a second one beside the driver of the tree net
+        # Beside the macro alone, the buffer lengthened the root net of the
+        # tree, and the register skew at global route rose from 33 to 84 ps.
+        # The feed adds only its input pin to the tree net, and the long wire
+        # to the macro is on its own output.
+        set feed [odb::dbInst_create $block $buffer_master macro_clock_feed_[expr {$index - 1}]]
+        set feed_net [odb::dbNet_create $block macro_clock_feed_[expr {$index - 1}]_net]
+        $feed_net setSigType CLOCK
+        [$feed findITerm Y] connect $feed_net
+        [$buffer findITerm A] connect $feed_net
+        $feed setPlacementStatus PLACED
+
         # Climb until the macro is early enough
-        set input_pin [$buffer findITerm A]
+        set input_pin [$feed findITerm A]
         foreach net $candidates {
             if {[$input_pin getNet] ne "NULL"} {
                 $input_pin disconnect
             }
             $input_pin connect $net
+            set driver [net_driver_inst $net]
+            if {$driver ne "NULL"} {
+                lassign [$driver getLocation] x y
+            } else {
+                lassign [box_centre [[lindex [[[$block findBTerm [$net getName]] getBPins] 0] getBBox]]] x y
+            }
+            set x [expr {max([$core xMin], min($x, [$core xMax] - [$buffer_master getWidth]))}]
+            set y [expr {max([$core yMin], min($y, [$core yMax] - [$buffer_master getHeight]))}]
+            $feed setLocation $x $y
             estimate_parasitics -placement
             set arrival [clock_arrival_ps [get_full_name [get_pins $macro_name/[[$first getMTerm] getName]]] $corner]
             if {$arrival <= $target} {
                 break
             }
         }
-        puts [format "macro_clocks: %s on %s through %s, %.1f ps at %s against %.1f ps for the registers" \
-            $macro_name [$net getName] [$buffer getName] $arrival $corner [expr {$target + $early}]]
+        # Pad the buffer's input up to the target
+        # One tree level moves the arrival by 20 to 40 ps, so the climb alone
+        # would leave the macro far earlier than its hold needs.
+        set pads 0
+        set step 0.0
+        while {$pads < 6} {
+            set pad_net [$input_pin getNet]
+            set pad [odb::dbInst_create $block $pad_master macro_clock_pad_${index}_$pads]
+            set padded [odb::dbNet_create $block macro_clock_pad_${index}_${pads}_net]
+            $padded setSigType CLOCK
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            [$pad findITerm A] connect $pad_net
+            [$pad findITerm Y] connect $padded
+            $input_pin disconnect
+            $input_pin connect $padded
+            estimate_parasitics -placement
+            set padded_arrival [clock_arrival_ps [get_full_name [get_pins $macro_name/[[$first getMTerm] getName]]] $corner]
+            set step [expr {$padded_arrival - $arrival}]
+            if {$padded_arrival > $target + $step / 2} {
+                $input_pin disconnect
+                $input_pin connect $pad_net
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $padded
+                estimate_parasitics -placement
+                break
+            }
+            set arrival $padded_arrival
+            incr pads
+        }
+        puts [format "macro_clocks: %s on %s through %s and %d pads, %.1f ps at %s against %.1f ps for the registers" \
+            $macro_name [$net getName] [$buffer getName] $pads $arrival $corner [expr {$target + $early}]]
     }
 }

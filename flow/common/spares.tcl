@@ -1,8 +1,10 @@
 # Spare cells
 #
 # Usage: SPARE_SCOPES="u_coalesce/merge_* u_fire_output/*" SPARE_CLOCK=clk
-#        source spares.tcl (ORFS: POST_GLOBAL_PLACE_TCL, before scan_stitch.tcl)
-#   SPARE_SCOPES holds instance-name patterns, one group of spares each
+#        SPARE_GATE_SETS=N source spares.tcl (ORFS: POST_GLOBAL_PLACE_TCL,
+#        before scan_stitch.tcl)
+#   SPARE_SCOPES holds instance-name patterns, one group of spares each, and
+#   each group has N sets of the twelve-gate mix
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -14,7 +16,11 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set spare_gates {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AOI22x1 OAI22x1 XOR2x1 AND2x2 OR2x2 BUFx2}
+set spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AOI22x1 OAI22x1 XOR2x1 AND2x2 OR2x2 BUFx2}
+set spare_gates {}
+for {set copy 0} {$copy < $::env(SPARE_GATE_SETS)} {incr copy} {
+    lappend spare_gates {*}$spare_mix
+}
 set spare_flops {SDFHx1 SDFHx1 SDFHx1 SDFHx1}
 set spare_clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set site_step [expr {1.08 * [$block getDbUnitsPerMicron]}]

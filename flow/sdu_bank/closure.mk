@@ -14,23 +14,27 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # SRAM clock pins
 # Each SRAM gets its own clock buffer, fed from the register tree at the
 # level where the SRAM sees the clock this many ps (at FF) ahead of the mean
-# register arrival. That meets most of its 55 ps hold without buffers on the
-# address and data inputs.
+# register arrival, and padded up to it with BUFx2 stages. At SS that is
+# about 30 ps, the SRAMs' share of the skew across both levels. Hold buffers
+# on the address and data inputs make up the rest of the SRAMs' hold.
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export MACRO_CLOCK_EARLY = 25
+export MACRO_CLOCK_EARLY = 15
 
 # Clock routing layers and rule
-# The double-width, double-spacing rule on M5 and M6 is left off for now. With
-# it, global routing charged each clock net about 200 tracks of usage in tiles
-# of about 20 (GRT-0273 on the entry clocks), and hold repair on global-route
-# parasitics stopped converging while the clock nets were rerouted.
+# The clock nets keep the default rule. With double width and spacing on
+# every clock net, global routing charged each about 200 tracks of usage in
+# tiles of about 20 (GRT-0273 on the entry clocks). With double spacing on the
+# 144 trunk nets alone, it detoured the roots of the gated entry clocks (62.4
+# fF against 17.4 fF without the rule, 163 ps of wire on one), and the latest
+# register's clock reached 400 ps at SS against 269 ps without the rule.
 export CLOCK_LAYERS = M5-M6
 export CLOCK_NDR_LAYERS =
 
 # Hold margin, in ps
-# Hold inside the partition reads a few ps worse in flat timing at the top
-# than here, so every hold path keeps this much in reserve.
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read hold 3.7 ps worse than the flow at a margin of 5 (RUN-3),
+# and flat timing at the top reads a block 4 to 6 ps worse again, so the
+# partition keeps 10 ps in the flow to end with at least 5 on its own.
+export HOLD_SLACK_MARGIN = 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/pre_global_route.tcl

@@ -92,6 +92,11 @@ export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/post_detail_place.tcl
 export SPARE_SCOPES = u_coalesce/merge_* u_fire_output/*
 export SPARE_CLOCK = clk
+
+# Spare gates, four sets of twelve in each group
+# A 20-input OR for the late change's increment test alone takes 19 two-input
+# gates, more than one set of twelve near the merge logic could give.
+export SPARE_GATE_SETS = 4
 export SCAN_CHAINS = clk 4
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_SYNC_PATTERNS = *u_sync* *sync_stage1*

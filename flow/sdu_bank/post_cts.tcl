@@ -10,6 +10,21 @@ read_sdc $::env(SOURCE_SDC_FILE)
 hang_macro_clocks $::macro_clock_pins $::env(MACRO_CLOCK_BUFFER) $::env(MACRO_CLOCK_EARLY) fast
 estimate_parasitics -placement
 
+# Buffer each clock gate's enable beside the gate
+# The route stage's repair_design stops with RSZ-3006 when a long enable net
+# needs a buffer in front of a dont_touch gate, so the gate gets its own.
+set gate_index 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set box [[sta::sta_to_db_inst $gate] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $enable \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name gate_enable_buffer_$gate_index -net_name gate_enable_$gate_index
+    incr gate_index
+}
+puts "post_cts: $gate_index clock gate enables buffered"
+
 # Keep the clock gates as the tree was built
 # A clock gate sits in the clock path of its 55 flops, so sizing it or
 # swapping its Vt for a setup path into its enable moves their clock and
@@ -27,7 +42,9 @@ estimate_parasitics -placement
 # Report slack, clock arrival and the hold buffers
 report_figures 4_cts
 
-# Give the clock nets double width and spacing on the clock layers
+# Give the clock trunk double spacing on the clock layers
+# Only nets that drive no register are trunk. The kit's width tables allow
+# no double width on M5 and M6, so the wires keep the minimum width.
 if {$::env(CLOCK_NDR_LAYERS) ne ""} {
     set tech [ord::get_db_tech]
     set dbu [expr {double([$tech getDbUnitsPerMicron])}]
@@ -35,9 +52,27 @@ if {$::env(CLOCK_NDR_LAYERS) ne ""} {
     set spacings {}
     foreach layer_name $::env(CLOCK_NDR_LAYERS) {
         set layer [$tech findLayer $layer_name]
-        lappend widths $layer_name [expr {2 * [$layer getWidth] / $dbu}]
+        lappend widths $layer_name [expr {[$layer getWidth] / $dbu}]
         lappend spacings $layer_name [expr {2 * [$layer getSpacing] / $dbu}]
     }
-    create_ndr -name clock_double -width $widths -spacing $spacings
-    assign_ndr -ndr clock_double -all_clocks
+    create_ndr -name clock_trunk -width $widths -spacing $spacings
+    set trunk 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk
+        }
+    }
+    puts "post_cts: double spacing on $trunk clock trunk nets"
 }
