@@ -126,22 +126,28 @@ top-channels-bad:
 	@echo "the channel check rejects the wide gap, as it must"
 
 # Timing ECO on the routed top
-# Slew, load, setup and hold are repaired on the flow's own extraction of the
-# routed database, the changed nets routed again, and the final report and
-# GDS written in the variant eco, which sign-off reads. The hold margin is
-# 12 ps because flat timing measures the input ports against the mean clock
-# arrival of both levels, about 11 ps earlier at FF than the top's own.
+# Slew, load, setup and hold are repaired on sign-off's own extraction of the
+# routed database, one SPEF a corner, the changed nets routed again, and the
+# final report and GDS written in the variant eco, which sign-off reads. The
+# margins cover only the nets that the ECO routes again, which it times on
+# global-route estimates.
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_HOLD_MARGIN ?= 12
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SLEW_MARGIN ?= 10
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/sdu_top/$(TOP_ECO_VARIANT)
+TOP_ECO_EXTRACTION := build/signoff/sdu_top_eco_source
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
+	signoff run signoff/sdu_top.toml -D variant=base --only parasitics --out $(TOP_ECO_EXTRACTION) -j 8 \
+		> $(TOP_BUILD)/eco_extraction.log 2>&1 || { tail -5 $(TOP_BUILD)/eco_extraction.log; exit 1; }
+	test -s $(TOP_ECO_EXTRACTION)/parasitics/SS.spef && test -s $(TOP_ECO_EXTRACTION)/parasitics/FF.spef
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_source.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_source.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_source.spef
+	cp $(TOP_ECO_EXTRACTION)/parasitics/SS.spef $(TOP_ECO_RESULTS)/6_eco_source_slow.spef
+	cp $(TOP_ECO_EXTRACTION)/parasitics/FF.spef $(TOP_ECO_RESULTS)/6_eco_source_fast.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/sdu_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds

@@ -49,7 +49,7 @@ bank-signoff: bank-views
 # the bad case of each, every step counted
 SIGNOFF_STEPS := bank-signoff top-final top-eco top-signoff \
 	top-flat-timing top-clock-insertion top-channels check-slvt check-utilization \
-	check-port-budgets scan-flush-bank scan-flush-top four-state \
+	check-port-budgets check-port-budgets-ff scan-flush-bank scan-flush-top four-state \
 	top-flat-timing-bad top-clock-insertion-bad top-channels-bad check-slvt-bad \
 	check-utilization-bad check-port-budgets-bad scan-flush-bad bank-check-floorplan-bad \
 	bank-via-widths-bad

@@ -31,7 +31,7 @@ TARGETS_REJECTED = \
 		tail -5 $$log; echo "$$name: the check failed for another reason"; exit 1; fi; \
 	echo "$$name: the check rejects the bad case, as it must"
 
-.PHONY: check-slvt check-slvt-bad check-utilization check-utilization-bad check-port-budgets check-port-budgets-bad
+.PHONY: check-slvt check-slvt-bad check-utilization check-utilization-bad check-port-budgets check-port-budgets-ff check-port-budgets-bad
 
 # SLVT share of each level and of the chip, on the final netlists
 check-slvt:
@@ -82,6 +82,10 @@ check-port-budgets:
 
 # Show that the port check fails when the top's driver of u_bank1/upd_valid
 # is 600 ps slower
+# The same at FF, where the hold side binds
+check-port-budgets-ff:
+	@$(MAKE) --no-print-directory check-port-budgets PORT_CORNER=FF
+
 check-port-budgets-bad:
 	@mkdir -p $(TARGETS_BUILD)
 	@name="port budgets"; log=$(TARGETS_BUILD)/port_budgets_bad.log; \

@@ -1,11 +1,15 @@
 include = ["signoff/sdu_top.limits.toml", "flow/sdu_top/power_sources.toml"]
 design = "design.json"
 
+# The routed top after its timing ECO (make top-eco). The ECO reads the
+# extraction of the base variant (-D variant=base --only parasitics).
+[vars]
+variant = "eco"
+
 [files]
-# The routed top after its timing ECO (make top-eco)
 synth = "build/flow_top/results/asap7/sdu_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/sdu_top/eco/6_final.odb"
-gds = "build/flow_top/results/asap7/sdu_top/eco/6_final.gds"
+odb = "build/flow_top/results/asap7/sdu_top/$variant/6_final.odb"
+gds = "build/flow_top/results/asap7/sdu_top/$variant/6_final.gds"
 
 # Hardened partition, four copies
 [[macro]]

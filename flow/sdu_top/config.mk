@@ -100,10 +100,33 @@ export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_HUB_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_L
 
+# Offsets of the top's register targets from the partitions' registers, in
+# ps at SS. The tree is balanced on placement estimates, on which run 11 put
+# the top's registers at the partitions' arrival. After routing, flat timing
+# at SS read the partition pins 15 ps earlier and the top's branches 7 to 15
+# ps later than estimated, so the top's registers came 25 to 35 ps after the
+# partitions' (make top-clock-insertion, 58bde92). The margins' fire
+# registers capture the partitions' fire outputs, whose hold side of the port
+# budget was down to -22.2 ps, so they are aimed 30 ps earlier. The rest are
+# aimed 15 ps earlier, because the response registers in the east region
+# capture rsp_data with 3% of its setup budget left.
+export CLOCK_REGISTER_OFFSET = -15
+export CLOCK_MARGIN_OFFSET = -30
+
+# Register targets of the clock balance in the timing ECO, in ps from the
+# partitions' registers at SS. The margins' fire registers capture the
+# partitions' fire outputs and are aimed early for the hold side of their
+# budget, the east region's response registers late for the setup side of
+# rsp_data.
+export CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+export CLOCK_BALANCE_OFFSETS = clk_crossbar 0 clk_spine 0 clk_east 10 clk_gates 10 clk_south -10 clk_north -10
+
 # SRAM clock pins, on a branch of their own that is padded to this many ps
-# (at FF) ahead of the mean register arrival
+# (at FF) ahead of the mean register arrival. At 25 ps (run 11) the SRAMs
+# saw the clock 55 ps ahead of the top's registers at SS, which with the
+# partitions' own early SRAM pins set the skew across both levels.
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export MACRO_CLOCK_EARLY = 25
+export MACRO_CLOCK_EARLY = 20
 
 # Clock routing layers and the layers of its double-spacing rule
 export CLOCK_LAYERS = M5-M7

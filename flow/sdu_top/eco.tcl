@@ -5,10 +5,9 @@ source $::env(FLOW_COMMON)/repair_count.tcl
 load_design 6_eco_source.odb 6_eco_source.sdc
 set block [ord::get_db_block]
 
-# Read the extracted parasitics for both corners
-# The stock flow reads one SPEF for every corner, so each corner is named.
+# Read sign-off's extraction, one SPEF a corner
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_source.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_source_$corner.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -38,6 +37,11 @@ set before [placement_record]
 set cells_before_eco [record_instances]
 global_route -start_incremental
 
+# Balance the clock branches on the extracted parasitics
+# The tree was balanced on placement estimates, which read the long feeds
+# to the partitions and the top's branches differently from the routed wires.
+source $::env(TOP_FLOW)/clock_balance.tcl
+
 # Repair slew, load, setup and hold on the extracted parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -45,6 +49,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 check_placement -verbose
 report_added_cells $cells_before_eco eco
+report_eco after
 
 # Unroute every net whose cells were added, resized or moved
 set touched [dict create]
@@ -59,6 +64,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $::balance_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

@@ -27,7 +27,8 @@ pad_branch [$block findInst clk_bank_west] $pins(west) [mean_arrival_ps $pins(ea
 
 # Aim the top's registers at the partitions' registers
 # A partition's registers see the clock at its pin plus the latency that its
-# view gives, so the top's own registers are delayed to that arrival.
+# view gives, so the top's own registers are delayed to that arrival, less
+# the offset that routing adds.
 set latency [view_latency_ps $::env(TOP_BANK_LIB_SLOW)]
 set target [expr {[mean_arrival_ps $partition_pins slow] + $latency}]
 foreach iterm $partition_pins {
@@ -39,7 +40,8 @@ foreach tap {clk_crossbar clk_spine clk_east clk_gates clk_south clk_north} {
   if {[$block findInst $tap] eq "NULL"} {
     continue
   }
-  pad_branch [$block findInst $tap] [clock_sinks_below [$block findNet ${tap}_net]] $target slow $pad_cell
+  set offset [expr {$tap in {clk_south clk_north} ? $::env(CLOCK_MARGIN_OFFSET) : $::env(CLOCK_REGISTER_OFFSET)}]
+  pad_branch [$block findInst $tap] [clock_sinks_below [$block findNet ${tap}_net]] [expr {$target + $offset}] slow $pad_cell
 }
 
 # Clock the SRAMs early for their hold
