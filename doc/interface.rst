@@ -668,6 +668,16 @@ therefore has exactly one outcome.
      - The over-count fire, then the counter is idle with the count and
        settings that it held
 
+Notifications from different ingress ports to one counter are applied in an
+order that the unit chooses, so where they meet on a counter that fires or is
+fired, that order decides which update fires, which one over-counts and which
+ones are dropped. The count of a poisoned counter is then one of the counts
+that some order gives, and the counter gives exactly one over-count fire,
+which carries the source of one of the over-counting updates. Whether an
+update over-counts at all can depend on that order, and with it the error
+count. Notifications from one port keep their order, as in the frozen
+database.
+
 A counter operation takes the first free slot after it arrives, ahead of the
 notifications that have not yet entered the partition. Seen from APB, either
 order can therefore occur for a notification that arrives at about the same

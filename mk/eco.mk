@@ -43,3 +43,24 @@ eco-lint: eco-rtl
 		$$(python3 -c 'import json; print(" ".join(json.load(open("designs/sdu_bank.json"))["files"]))') \
 		rtl/macros/fakeregfile_128x64.sv $(ECO_CELLS)
 	@echo "eco: lint PASS"
+
+# Spare cells and kept flops of the frozen partition against the change's needs
+ECO_FROZEN_NETLIST ?= build/flow/results/asap7/sdu_bank/base/6_final.v
+.PHONY: eco-spares eco-spares-bad
+
+eco-spares:
+	@mkdir -p $(ECO_BUILD)
+	python3 tests/spare_check.py --netlist $(ECO_FROZEN_NETLIST) --needs eco/spare_needs.toml \
+		| tee $(ECO_BUILD)/spares.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -q '^check: PASS spares' $(ECO_BUILD)/spares.log
+
+# Show that the check fails on a netlist with too few NOR2 and no kept port flop
+eco-spares-bad:
+	@mkdir -p $(ECO_BUILD)
+	@if python3 tests/spare_check.py --netlist tests/cases/spare_netlist_short.v --needs eco/spare_needs.toml \
+		> $(ECO_BUILD)/spares_bad.log 2>&1; then cat $(ECO_BUILD)/spares_bad.log; \
+		echo "eco: the spare check passed a short netlist"; exit 1; fi
+	@grep -q 'NOR2 needed 8, free 6, SHORT' $(ECO_BUILD)/spares_bad.log && \
+		grep -q 'u_port_code_high.u_flop: needed 1, found 0, SHORT' $(ECO_BUILD)/spares_bad.log || \
+		{ cat $(ECO_BUILD)/spares_bad.log; echo "eco: the spare check failed for another reason"; exit 1; }
+	@echo "eco: the spare check rejects the short netlist, as it must"
