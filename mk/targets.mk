@@ -76,7 +76,8 @@ TARGETS_PORT_BUDGETS = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK
 check-port-budgets:
 	@mkdir -p $(TARGETS_BUILD)
 	@name="port budgets"; log=$(TARGETS_BUILD)/port_budgets_$(PORT_CORNER).log; \
-	$(TARGETS_PORT_BUDGETS) FLAT_EXTRA_SDC= sta -no_init -exit tests/port_budgets.tcl 2>&1 | tee $$log \
+	$(TARGETS_PORT_BUDGETS) FLAT_EXTRA_SDC= PORT_TABLE=$(TARGETS_BUILD)/port_budgets_$(PORT_CORNER).csv \
+		sta -no_init -exit tests/port_budgets.tcl 2>&1 | tee $$log \
 		| grep --line-buffered -E '^(flat|port budgets|check):'; \
 	status=$${PIPESTATUS[0]}; $(TARGETS_VERDICT)
 

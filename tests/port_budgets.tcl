@@ -239,6 +239,19 @@ foreach copy $copies {
   }
 }
 
+# Write every port's figures when asked
+set table [flat_env PORT_TABLE none]
+if {$table ne "none"} {
+  set stream [open $table w]
+  puts $stream "copy,port,direction,setup_side_ps,hold_side_ps"
+  foreach item $results {
+    lassign $item copy port direction setup hold
+    puts $stream [join [list $copy $port $direction [format %.1f $setup] [expr {$hold eq "" ? "" : [format %.1f $hold]}]] ,]
+  }
+  close $stream
+  puts "port budgets: wrote $table"
+}
+
 # Judge
 set worst [lindex [lsort -real -decreasing -index 3 $results] 0]
 set worst_hold [lindex [lsort -real -increasing -index 4 [lsearch -all -inline -not -index 4 $results {}]] 0]

@@ -36,6 +36,12 @@ export CLOCK_NDR_LAYERS =
 # partition keeps 10 ps in the flow to end with at least 5 on its own.
 export HOLD_SLACK_MARGIN = 10
 
+# Hold margin of the route stage's repair, in ps
+# Sign-off read the worst hold path at FF 5.3 ps worse than global route did
+# at a margin of 10 (4.7 ps, coalescing entries on gated clocks), so the
+# repair on global-route parasitics keeps 15.
+export ROUTE_HOLD_SLACK_MARGIN = 15
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/post_global_route.tcl

@@ -8,3 +8,6 @@ set_routing_layers -clock $::env(CLOCK_LAYERS)
 
 # Note the cells before the route stage's repairs
 set ::cells_before_route [record_instances]
+
+# Repair hold with the route stage's own margin
+set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
