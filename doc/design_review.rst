@@ -210,3 +210,83 @@ written.
        threshold. An arm with threshold 0 is refused.
      - Bench runs ``test=counters`` and ``test=refire_order``, Murphi pipeline
        model (re-fire queue and credit). All pass
+
+Review of the late change
+-------------------------
+
+A reading of the specification of the late change, over-count detection,
+against the requirements and the RTL found five cases. The fixes are in
+*Lizardite-SDU interface* and in *Lizardite-SDU specification*, section
+Over-count detection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A counter poisoned by an over-count gets two bits in error by an
+       inject, is evicted and is updated. Its word reads uncorrectable and
+       gives a code-1 fire, while the over-count rules say that an update of
+       a poisoned counter is dropped with no fire. An increment of 0 to a
+       fired counter, and ports that meet on one, end differently in the same
+       way.
+     - minor
+     - The interface's section Over-count detection states once that an
+       uncorrectable word overrides every rule in it, and a table at its end
+       gives the outcome of each of these cases with two bits in error.
+     - Bench run ``test=overcount`` (``make eco-bench``), which updates fired
+       counters whose words hold two bits in error and expects code 1, no
+       over-count and every field zero. Passes. The other rows of the table
+       (a counter poisoned by an over-count, increment 0, a counter
+       operation, ports that meet) are not yet covered by a test
+   * - C2
+     - The Read row for a poisoned counter promises its count and settings,
+       but a counter poisoned by an uncorrectable word reads all zero.
+     - minor
+     - The row gives state 3 with the fields that the counter holds: count
+       and settings after an over-count, every field zero after an
+       uncorrectable word.
+     - Bench runs ``test=overcount`` (reads after an over-count and after an
+       uncorrectable word of a fired counter) and ``test=ecc`` (a read after
+       a double error on an update), both also under ``make eco-bench``. Both
+       pass
+   * - C3
+     - With the error log full, an ``ERRLOG_POP`` and a class-3 fire reach
+       the log in the same cycle. The outcome is not given.
+     - minor
+     - The interface's section Fires gives the outcome by fill level. Both
+       see the log as it was before the cycle, so on a full log the pop
+       removes the oldest entry and the fire is counted and dropped, because
+       the log takes no write at 64 entries.
+     - Not yet covered by a test. ``test=ecc`` and ``test=overcount`` fill
+       the log and pop it only after the fires have settled
+   * - C4
+     - ``presetn`` falls during an ``ERRLOG_POP``, after its request has
+       crossed to ``clk`` and before ``pready``. Whether the entry was
+       removed is not given.
+     - minor
+     - The interface's section Resets states that a pop that the core side
+       has taken completes, because its engine is cleared by ``rst_n``
+       alone. It removes the entry and loads ``ERRLOG_SOURCE``, and only its
+       read data is discarded. A pop not yet taken removes nothing.
+     - Not yet covered by a test. ``test=reset_traffic`` and
+       ``test=reset_sweep`` apply ``presetn`` only during counter commands
+       and ``CNT_INDEX`` accesses
+   * - C5
+     - The claim that the fire FIFO needs no gate assumes that synthesis
+       left the code-bit-1 logic of the kept flops intact around the tied
+       input.
+     - minor
+     - Checked in the frozen routed netlist. The tied net has two loads, an
+       inverter that drives the D pins of the eight slot flops and one input
+       of the port flop's select, which the tie did not reduce. Size of the
+       change now states that the ECO moves those two pins to the over-count
+       flag through one BUFx2 of the group beside the merge logic, so the
+       change takes 30 gates of that group and none beside the fire FIFO.
+     - Document only. No run checks the moved pins until the ECO database
+       is built and signed off

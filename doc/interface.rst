@@ -241,6 +241,23 @@ read over APB. Every class-3 fire increments the 32-bit error count, which
 stops at 2^32 - 1. A class-3 fire that finds the log full is dropped after it
 has been counted.
 
+A fire and an ``ERRLOG_POP`` can reach the log in the same cycle. Each of
+them then sees the log as it was before that cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries before the cycle
+     - Outcome
+   * - 0
+     - The pop returns 0 and removes nothing. The fire is stored
+   * - 1 to 63
+     - The pop removes and returns the oldest entry, and the fire is stored
+       behind the others
+   * - 64
+     - The pop removes and returns the oldest entry. The fire is counted and
+       dropped, and 63 entries are left
+
 When several partitions give fires of one class in one cycle, they enter the
 queue one per cycle in round-robin order between the partitions. Fires of
 different classes enter their queues in the same cycle.
@@ -444,6 +461,13 @@ then loads neither ``CNT_COUNT`` nor ``CNT_SETTINGS``), and the next access
 waits until it has completed. No access is ever completed with the result or
 the error of another.
 
+An ``ERRLOG_POP`` that the core side has taken before ``presetn`` reaches it
+is carried out in the same way. It removes the oldest entry, if the log holds
+one, and loads ``ERRLOG_SOURCE`` with that entry's source, and only its read
+data is discarded. A pop that the core side has not yet taken is dropped with
+the rest of the crossing and removes nothing. Seen from APB, either can occur
+when ``presetn`` falls during the access.
+
 Partition ports
 ---------------
 
@@ -566,6 +590,11 @@ counter fired (state 2) is an over-count. A fired counter has already reached
 its threshold without rearm, so such an update takes the count past a threshold
 that has been reported. The update gives an error fire and poisons the counter.
 
+Every rule and outcome in this section holds for an operation that reads the
+counter's word intact or with one bit corrected. An operation that finds two
+bits in error follows the rule of section Counters instead, whatever the
+counter's state and the increment, as given at the end of this section.
+
 An update with increment 0 is never an over-count, because it adds nothing, and
 it leaves a fired counter unchanged in both databases. Counter operations are
 never over-counts. A rearmed counter stays armed when it fires, so its updates
@@ -631,8 +660,10 @@ databases. Later operations act on either as on any poisoned counter.
    * - Disarm
      - State idle, every other field kept
    * - Read
-     - The count, including the offending increment, the threshold, task,
-       class and rearm flag as armed, and state 3
+     - State 3 and the fields that the counter holds. After an over-count
+       these are the count, including the offending increment, and the
+       threshold, task, class and rearm flag as armed. After an uncorrectable
+       word every field is zero
    * - Inject
      - As for any counter
 
@@ -689,18 +720,39 @@ eviction, is read with its current word and gives the same over-count. The
 poisoned word is written back on eviction like any other, and a later miss
 reads it poisoned.
 
-An update gives at most one fire, and an uncorrectable word takes precedence.
+An operation reads the coded word of its counter when it misses in the
+coalescing buffer, from the SRAM or from the write-back path. A single error
+there is corrected and changes nothing in this section. With two bits in
+error the operation gives the fire of an uncorrectable word (code 1, task 0)
+and no other fire, the counter is poisoned with every field zero, and the
+operation has no other effect, except that a read returns that word. The
+operations behind it on the counter then hit the poisoned entry. This rule
+takes precedence over every other rule and table in this section, so the
+cases below end differently when the word has two bits in error.
 
 .. list-table::
    :header-rows: 1
 
-   * - Word of the fired counter when the update reads it
+   * - Operation that reads two bits in error
      - Outcome
-   * - No error, or one bit in error (corrected)
-     - Over-count fire (code 2) with the counter's task
-   * - Two bits in error
-     - Fire of an uncorrectable word (code 1, task 0) and the counter
-       poisoned. No over-count fire
+   * - Update of a fired counter, increment 1 or more
+     - Code-1 fire and no over-count fire. The increment is not added, and
+       every field becomes zero
+   * - Update of a fired counter, increment 0
+     - Code-1 fire. The counter is poisoned with every field zero, not left
+       unchanged
+   * - Update of a poisoned counter
+     - Code-1 fire, where the update would otherwise be dropped. Every field
+       becomes zero
+   * - Counter operation on a fired or poisoned counter
+     - Code-1 fire with source 0, and every field becomes zero. The operation
+       has no effect of its own, except that a read returns every field zero
+       and state 3
+   * - The first of several updates from different ports that meet on a
+       fired counter
+     - Code-1 fire with the source of the update admitted first, whatever
+       its increment. The others find the counter poisoned and are dropped,
+       so no over-count fire is given
 
 ``rst_n`` clears every counter to idle by the initialization sweep, poisoned
 ones included, and over-count fires still in the partition or the top are lost

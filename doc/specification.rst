@@ -297,8 +297,7 @@ fire, so admission and back-pressure are unchanged.
 No flop is added. The poisoned state goes through the F register into the
 entry, as every merge result does, and bit 1 of the code already has kept
 flops in each slot of the fire FIFO (``u_code_high``) and at the fire port
-(``u_port_code_high``). Bit 1 enters ``sdu_fire_output`` as a port that the
-frozen netlist ties low, so the fire FIFO needs no gate.
+(``u_port_code_high``).
 
 Size of the change
 ~~~~~~~~~~~~~~~~~~
@@ -320,42 +319,65 @@ AOI22 or OAI22 with each input wired to two pins. Yosys proves
 the patched ``sdu_coalesce`` (``equiv_induct``, with the entry clock gates
 modelled as open in both), and a wrong gate in the mapping fails that proof.
 
+In the partition's frozen routed netlist (``6_final.v`` of the database that
+``make eco-bank`` starts from), code bit 1 is one net driven by a tie-low cell
+that the flow placed beside the fire FIFO. The net has exactly two loads, both
+in ``sdu_fire_output``:
+
+* An inverter whose output is the D net of all eight slot flops. A kept flop
+  stores its input inverted, so that D net is the constant 1 today.
+* One input of the AO22 that forms the load-from-M term of the port flop's D
+  logic. That logic still holds the whole select (hold, load from M, load from
+  the head slot), so the tie did not reduce it.
+
+The ECO therefore moves these two pins from the tie net to the over-count
+flag, and the inverter then gives the slots the inverted flag. The fire FIFO
+needs no gate of its own, and the tie cell is left without a load. The two
+pins lie about 15 um east and 44 um north of the centre of the group beside
+the merge logic, so one BUFx2 of that group drives the flag to them. The
+buffer changes no logic and is outside that proof.
+
+``flow/sdu_bank/eco.tcl`` makes the change on the routed database. The kit's
+scan flops give each register inverted on QN, so the script reads the QN nets
+and maps the change into 32 gates of the group, two more than a mapping from
+true outputs would need.
+
 ===============  ====================================================  =====
-Logic            Cells                                                 Gates
+Logic            Spare cells                                           Gates
 ===============  ====================================================  =====
-Increment test   NOR2 on each bit pair (7 NOR2, 3 OAI22), 5 NAND2,     19
-                 2 NOR2 (AOI22), NAND2 and OR2
-Current state    INV of the bypass select, AOI22 and OAI22 for the     3
-                 inverted state bits
-Over-count       AND2, NAND2 and NOR2 with the update flag             3
-Error fire       OR2 of the over-count and the uncorrectable flag,     2
-                 INV for class bit 0, which the frozen netlist
-                 forms from the inverted flag
-State bits       Two OR2                                               2
-Total                                                                  29
+Increment test   6 NAND2 and 4 OAI22 on bit pairs, 5 NOR2 on quads,    18
+                 2 AOI22 on octets, NOR2 and AND2 for the zero flag
+Current state    2 INV of the bypass select, 2 AOI22 for the state     4
+                 bits through it
+Over-count       NOR2, NAND2, NOR2 and OR2 with the update flag, in    4
+                 both polarities
+Error fire       NAND2 and AND2, the flag in both polarities           2
+State bits       2 OR2 ahead of the F register                         2
+Code bit 1       BUFx2 to the two pins beside the fire FIFO            1
+Total                                                                  32
 ===============  ====================================================  =====
 
 ==========  =============  ====  ====
 Spare cell  In the group   Used  Left
 ==========  =============  ====  ====
-NAND2x1     8              7     1
+NAND2x1     8              8     0
 NOR2x1      8              8     0
 INVx2       8              2     6
-AOI22x1     4              3     1
+AOI22x1     4              4     0
 OAI22x1     4              4     0
 XOR2x1      4              0     4
-AND2x2      4              1     3
-OR2x2       4              4     0
-BUFx2       4              0     4
-Total       48             29    19
+AND2x2      4              2     2
+OR2x2       4              3     1
+BUFx2       4              1     3
+Total       48             32    16
 ==========  =============  ====  ====
 
-The change fits the group beside the merge logic with 19 gates left, but it
-uses every NOR2, OAI22 and OR2 of that group, so a further change in this cone
-must build its NOR and OR functions from the NAND2, AOI22 and inverters that
-are left. The group beside the fire FIFO and the spare scan flops are not
-used. The added path runs nine gates from the increment flops to the F
-register and has not been timed.
+The change fits the group beside the merge logic with 16 gates left, but it
+uses every NAND2, NOR2, AOI22 and OAI22 of that group, so a further change in
+this cone must build from the inverters, XOR2, AND2 and OR2 that are left or
+from the group beside the fire FIFO, which this change does not use. The
+spare scan flops are not used either. ``make eco-spares`` checks the frozen
+netlist for these cells (``eco/spare_needs.toml``).
 
 Memories
 --------
