@@ -44,7 +44,7 @@ top-picture:
 
 # Whole sign-off run of the top
 top-signoff:
-	signoff run signoff/sdu_top.toml --out build/signoff/sdu_top -j 8
+	signoff run signoff/sdu_top.toml --out build/signoff/sdu_top -j 8 $(SIGNOFF_RECORD)
 
 # Slow-corner timing of the latest placed database
 top-timing:

@@ -27,6 +27,9 @@ signoff-early-top:
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	signoff run signoff/sdu_top.toml --early $(TOP_EARLY_BUILD)/results/asap7/sdu_top/base/1_2_yosys.v
 
+# Sign-off runs record their figures in runs/signoff.csv only in make signoff
+SIGNOFF_RECORD ?=
+
 # Everything that runs on every landing, each step counted
 CI_STEPS := signoff-function bank-ci signoff-early-bank signoff-early-top
 
@@ -42,7 +45,7 @@ ci:
 
 # Whole sign-off run of the partition on its final database
 bank-signoff: bank-views
-	signoff run signoff/sdu_bank.toml --out $(SIGNOFF_OUT)/sdu_bank -j 4
+	signoff run signoff/sdu_bank.toml --out $(SIGNOFF_OUT)/sdu_bank -j 4 $(SIGNOFF_RECORD)
 
 # Both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks of the targets that sign-off does not measure and
@@ -58,7 +61,7 @@ signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: make $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "signoff: make $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
