@@ -76,9 +76,13 @@ First review
        kept through synthesis. Spare gates and spare scan flops sit beside the
        merge logic and the fire FIFO. Setup slack is held in reserve on the
        merge loop.
-     - The routed partition holds its 34 spare cells and the kept code flops
-       (``runs/sdu_bank_route.rst``). A check script of the frozen netlist and
-       the ECO run are not yet written
+     - ``make eco-spares`` finds in the frozen netlist every spare cell that
+       the late change takes (32 of the 48 gates beside the merge logic) and
+       the nine kept code flops, and ``make eco-spares-bad`` shows it failing
+       on a short netlist. ``make eco-bank`` then makes the change on the
+       frozen routed database with those spares alone (0 cells added, moved
+       or removed), and ``make eco-bank-signoff`` signs it off (see the
+       README for the run)
    * - R7
      - With a registered ready on the sending side, a cluster takes a task and
        the sender presents it again one cycle later, or advances on a stale
@@ -89,7 +93,12 @@ First review
        skid buffer.
      - Bench run ``test=backpressure`` (ready toggled every cycle on every
        cluster port, ingress valid toggled). The partition ports are exercised
-       through the top, not toggled on their own. Passes
+       through the top, not toggled on their own. Passes. Inside the
+       partition ``fire_ready`` reaches the fire FIFO pointers through about
+       three gates rather than one. It stays so, because its port budget holds
+       with room: 154 to 283 ps of the 705.6 ps outside the partition in flat
+       timing at SS (top run 13), and the change would reopen the frozen
+       partition ahead of the late change
    * - R8
      - An arm with class 3 sends the counter's fires to the error log, and its
        task is never dispatched.
@@ -210,6 +219,38 @@ written.
        threshold. An arm with threshold 0 is refused.
      - Bench runs ``test=counters`` and ``test=refire_order``, Murphi pipeline
        model (re-fire queue and credit). All pass
+
+Findings from layout
+--------------------
+
+Flat timing across both levels found one fault of the plan that only an RTL
+change could remove.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The east column's partitions reach their update repeaters through the
+       repeaters' output register: ``upd_ready`` must reach the enables of 61
+       flops through the glue that the global placer leaves between the west
+       strip and the spine. In top run 11 it took 945.6 ps outside the
+       partition against a budget of 705.6 ps.
+     - serious
+     - The repeater (``sdu_repeater``) writes its two entries from the
+       crossbar side only, and the partition's ready moves only the read
+       pointer and the registered ready. Every cell on a path between an
+       update pin and a repeater flop is placed under the pin after global
+       placement.
+     - ``make check-port-budgets``: ``upd_ready`` of ``u_bank1`` and
+       ``u_bank3`` at 347.6 and 292.5 ps in top run 13. Bench runs
+       (``test=workload`` 1,000 updates per 1,000 cycles,
+       ``test=backpressure``). Pass
 
 Review of the late change
 -------------------------

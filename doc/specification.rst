@@ -400,8 +400,10 @@ The macro Liberty views are typical only, and timing applies them at all
 corners with a 10% derate, so the SRAM figures in this page are estimates.
 Each SRAM input has a hold time of 50 ps, 55 ps with the derate. Buffering
 that would cost five to six buffers on each input (see `SRAM hold`_), so the
-SRAM clock pins are clocked about 30 ps early instead, within the skew limit.
-The clock-tree run of each level reports the hold buffers still added.
+SRAM clock pins are clocked early instead, within the skew limit: 15 ps ahead
+of the mean register arrival at FF in the partition (about 30 ps at SS) and
+20 ps at the top. The clock-tree run of each level reports the hold buffers
+still added.
 
 Clocks
 ------
@@ -431,9 +433,19 @@ insertion and skew`_.
   the spine, and balanced branches from the tap to the four partition clock
   pins, the crossbar region and the east region. The branches to the west
   column are delayed to match those to the east column.
-* SRAM clock pins hang on the register tree one level closer to the root than
-  the flops around them, so they see the clock early.
-* Trunk and branch nets use M5 to M7 with double width and double spacing.
+* Each SRAM's clock pins have a buffer of their own. In the partition it is
+  fed by a second buffer beside the driver of the tree net that it joins, so
+  that the long wire is on the SRAM's own branch and not on the tree, and it
+  is padded up to its early target. At the top the SRAMs have a padded branch
+  of their own.
+* The top's trunk and branch nets use M5 to M7 at minimum width with double
+  spacing, because the kit's width tables allow no double width. The
+  partition's clock nets keep the default rule: with double spacing on its
+  144 trunk nets, global routing detoured the gated entry clocks, and the
+  latest register's clock rose from 269 to 400 ps at SS.
+* The top's branches are balanced at the tree on placement estimates and
+  again in the timing ECO on sign-off's extraction, on late arrivals at SS,
+  by adding or removing BUFx2 pads ahead of each branch buffer.
 
 Resets
 ------
@@ -715,9 +727,30 @@ The branches to the east region (about 275 um from the tap, then a local tree)
 and to the crossbar region are balanced to the same arrival of about 355 ps.
 The top's share is therefore at most 220 ps from the corner pin to each
 partition clock pin, and each partition's share at most 230 ps from its pin.
-The 100 ps of skew is split into 25 ps among the flops of one partition, 25 ps
-between the partition pins and the top's sinks, 30 ps for the early SRAM
-clock pins and 20 ps for OCV on the branches that are not shared.
+The 100 ps of skew was first split into 25 ps among the flops of one
+partition, 25 ps between the partition pins and the top's sinks, 30 ps for
+the early SRAM clock pins and 20 ps for OCV on the branches that are not
+shared. The partition's tree, with a gated clock for each coalescing entry
+and each fire FIFO slot, measures 32.6 to 33.8 ps of register skew at SS in
+every routed database, so the split is derived again from the measured
+trees, with the total unchanged:
+
+==========================================  ========  =====================
+Share                                       Budget    Measured at SS
+==========================================  ========  =====================
+Flops of one partition                      35 ps     33.8 ps (sign-off)
+Top registers against the partitions'       25 ps     within 10 ps of the
+                                                      partitions' mean, the
+                                                      east region's widest
+                                                      leaves 40 ps past it
+SRAM pins ahead of the registers            25 ps     24 to 30 ps (partition)
+OCV on branches that are not shared         15 ps     in the figures above
+Total                                       100 ps
+==========================================  ========  =====================
+
+The east region's widest leaves are the share that is not yet met, so the
+skew across both levels is still measured over 100 ps at SS (see the
+README).
 
 IR split
 ~~~~~~~~

@@ -42,4 +42,4 @@ eco-bank:
 # Sign-off of the ECO database, on the patched sources and cases
 eco-bank-signoff: eco-bank-synth eco-cases eco-bank
 	signoff run signoff/sdu_bank_eco.toml -D frozen=$(ECO_BANK_FROZEN) -D eco=$(ECO_BANK_RESULTS) \
-		--out build/signoff/sdu_bank_eco -j 4
+		--out build/signoff/sdu_bank_eco -j 4 $(SIGNOFF_RECORD)

@@ -181,3 +181,43 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,147
      - ``sdu_top_route_2.rst``
+   * - sdu_bank, closure run 3 (stopped)
+     - 55f82a8 before the SRAM feed
+     - global route
+     - +1.3 at global route
+     - 0
+     - +7.8 at global route
+     - 0
+     - n/a
+     - 3,457
+     - ``sdu_bank_closure.rst``
+   * - sdu_bank, closure run 6 (p1)
+     - 55f82a8
+     - GDS, sign-off run
+     - +40.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,276
+     - ``sdu_bank_closure.rst``
+   * - sdu_bank, closure run 8 (p2)
+     - 4d422dc
+     - GDS, sign-off timing
+     - +41.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,331
+     - ``sdu_bank_closure.rst``
+   * - sdu_top, run 13 and its ECO
+     - 23f9650, partition p1
+     - GDS, sign-off run
+     - +3.9 flat
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,215
+     - ``sdu_top_closure.rst``

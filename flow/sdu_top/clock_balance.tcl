@@ -24,12 +24,16 @@ proc late_arrival_ps {pin_name corner} {
   sta::time_sta_ui [tcl::mathfunc::max {*}$late]
 }
 
+# Mean late arrival over at most 200 sinks, taken at an even stride
 proc mean_late_ps {iterms corner} {
+  set stride [expr {max(1, [llength $iterms] / 200)}]
   set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [late_arrival_ps [iterm_name $iterm] $corner]}]
+  set count 0
+  for {set index 0} {$index < [llength $iterms]} {incr index $stride} {
+    set total [expr {$total + [late_arrival_ps [iterm_name [lindex $iterms $index]] $corner]}]
+    incr count
   }
-  expr {$total / [llength $iterms]}
+  expr {$total / $count}
 }
 
 # Pads of a branch, the last one driving its buffer
@@ -160,6 +164,9 @@ foreach tap $taps {
 # target for the rest, and the partition pairs are then padded up to it.
 set target [expr {max([mean_late_ps $pins(west) slow], [mean_late_ps $pins(east) slow]) + $latency}]
 foreach tap $taps {
+  if {$tap in $::env(CLOCK_BALANCE_FAST)} {
+    continue
+  }
   set offset [dict get $::env(CLOCK_BALANCE_OFFSETS) $tap]
   set floor [expr {[mean_late_ps $sinks($tap) slow] - 17.0 * [llength [branch_pads [$block findInst $tap]]] - $offset}]
   set target [expr {max($target, $floor)}]
@@ -167,14 +174,27 @@ foreach tap $taps {
 puts [format "clock_balance: register target %.1f ps late at slow" $target]
 
 # Bring both partition pairs and every top branch to it
+# The margins' fire registers capture the partitions' fire outputs, whose
+# hold side binds at FF, so they are balanced at the fast corner against the
+# partitions' registers there.
 foreach side {west east} {
   balance_branch [$block findInst clk_bank_$side] $pins($side) [expr {$target - $latency}] slow
 }
+set fast_latency [view_latency_ps $::env(TOP_BANK_LIB_FAST)]
+set fast_target [expr {([mean_late_ps $pins(west) fast] + [mean_late_ps $pins(east) fast]) / 2 + $fast_latency}]
+puts [format "clock_balance: partition registers about %.1f ps late at fast" $fast_target]
 foreach tap $taps {
-  balance_branch [$block findInst $tap] $sinks($tap) [expr {$target + [dict get $::env(CLOCK_BALANCE_OFFSETS) $tap]}] slow
+  set offset [dict get $::env(CLOCK_BALANCE_OFFSETS) $tap]
+  if {$tap in $::env(CLOCK_BALANCE_FAST)} {
+    balance_branch [$block findInst $tap] $sinks($tap) [expr {$fast_target + $offset}] fast
+  } else {
+    balance_branch [$block findInst $tap] $sinks($tap) [expr {$target + $offset}] slow
+  }
 }
 
-# Keep the SRAMs the set time ahead of the registers at FF
-set sram_target [expr {[mean_clock_arrival clk fast] - $::env(MACRO_CLOCK_EARLY)}]
-balance_branch [$block findInst clk_srams] [sram_clock_pins [$block findNet clk_srams_net]] $sram_target fast mean_arrival_ps
+# Keep the SRAMs the set time ahead of the registers at SS
+# Set at FF, the lead grew to about 50 ps at SS (run 13), and the SRAM pins
+# then set the skew across both levels.
+set sram_target [expr {$target - $::env(MACRO_CLOCK_EARLY_SLOW)}]
+balance_branch [$block findInst clk_srams] [sram_clock_pins [$block findNet clk_srams_net]] $sram_target slow
 puts "clock_balance: [llength [lsort -unique $::balance_nets]] clock nets changed"

@@ -114,12 +114,16 @@ export CLOCK_REGISTER_OFFSET = -15
 export CLOCK_MARGIN_OFFSET = -30
 
 # Register targets of the clock balance in the timing ECO, in ps from the
-# partitions' registers at SS. The margins' fire registers capture the
-# partitions' fire outputs and are aimed early for the hold side of their
-# budget, the east region's response registers late for the setup side of
-# rsp_data.
+# partitions' registers. The margins' fire registers capture the partitions'
+# fire outputs, whose hold side of the port budget binds at FF, so they are
+# balanced at FF and aimed early. The rest are balanced at SS, the east
+# region's with the partitions, since its widest leaves already reach about
+# 40 ps past its mean (run 13). The SRAMs lead the register target at SS by
+# MACRO_CLOCK_EARLY_SLOW.
 export CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-export CLOCK_BALANCE_OFFSETS = clk_crossbar 0 clk_spine 0 clk_east 10 clk_gates 10 clk_south -10 clk_north -10
+export CLOCK_BALANCE_OFFSETS = clk_crossbar 0 clk_spine 0 clk_east 0 clk_gates 0 clk_south -10 clk_north -10
+export CLOCK_BALANCE_FAST = clk_south clk_north
+export MACRO_CLOCK_EARLY_SLOW = 35
 
 # SRAM clock pins, on a branch of their own that is padded to this many ps
 # (at FF) ahead of the mean register arrival. At 25 ps (run 11) the SRAMs
