@@ -18,3 +18,4 @@ include mk/targets.mk
 -include mk/eco.mk
 -include mk/eco_verify.mk
 -include mk/eco_bank.mk
+-include mk/eco_top.mk

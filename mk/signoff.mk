@@ -49,14 +49,15 @@ bank-signoff: bank-views
 
 # Both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks of the targets that sign-off does not measure and
-# the bad case of each, then the late change's partition level, every step
-# counted
+# the bad case of each, then the late change's partition and top levels,
+# every step counted
 SIGNOFF_STEPS := bank-signoff top-final top-eco top-signoff \
 	top-flat-timing top-clock-insertion top-channels check-slvt check-utilization \
 	check-port-budgets check-port-budgets-ff scan-flush-bank scan-flush-top four-state \
 	top-flat-timing-bad top-clock-insertion-bad top-channels-bad check-slvt-bad \
 	check-utilization-bad check-port-budgets-bad scan-flush-bad bank-check-floorplan-bad \
-	bank-via-widths-bad eco-spares eco-spares-bad eco-bench eco-bench-frozen-fails eco-bank-signoff
+	bank-via-widths-bad eco-spares eco-spares-bad eco-bench eco-bench-frozen-fails eco-bank-signoff \
+	eco-lef-pins-bad eco-top-signoff
 
 signoff:
 	@passed=0; failed=0; \

@@ -62,8 +62,10 @@ Result
 =====================================  =================  =================
 Figure                                 Run 11 (58bde92)   Run 13
 =====================================  =================  =================
-Skew across both levels, SS            129.7 ps           102.7 ps
-Skew across both levels, FF            not measured       73.0 ps
+Skew across both levels, SS            129.7 ps           102.7 ps (66.1 in
+                                                          eco2)
+Skew across both levels, FF            not measured       73.0 ps (61.1 in
+                                                          eco2)
 Insertion, SS                          483.6 ps           475.5 ps
 Flat hold at FF (func)                 -3.6 ps            +4.7 ps
 Flat setup at SS (func)                +13.0 ps           +3.9 ps
@@ -72,6 +74,26 @@ Port budgets over, FF                  not measured       85 of 868
 ``upd_ready`` of ``u_bank3``           945.6 ps           292.5 ps
 Sign-off hold, worst of all            +7.5 ps            +7.0 ps
 =====================================  =================  =================
+
+The second balance (variant eco2 of run 13, commit a0917ec) set the top's
+SRAMs 35 ps ahead at SS (391.9 ps), aimed the east region at the partitions
+and balanced the margins at FF. Timed flat on the flow's own extraction of
+that database (which equals sign-off's on the clock nets), the skew across
+both levels is 66.1 ps at SS and 61.1 ps at FF, insertion 450.0 ps at SS::
+
+    flat: SS insertion 450.0 ps against 595 ps, skew 66.1 ps against 100 ps
+    flat: FF insertion 296.2 ps against 595 ps, skew 61.1 ps against 100 ps
+
+Its port budgets still miss on 12 ports at SS and 79 at FF: ``rsp_data`` of
+``u_bank0`` (748.9 ps at SS) and the fire outputs of ``u_bank1`` and
+``u_bank3`` on the hold side at FF (down to -21.9 ps). The east column's fire
+registers sit in the east region, whose long branch is balanced at SS and
+arrives about 20 ps later than the partitions' registers at FF, where wire
+delay scales less than cell delay. The top's own hold check passes on these
+paths, since it counts the partition's internal clock-to-output, so the
+repair does not see the budget. Planned next: a hold requirement on the top's
+side of each partition output in the ECO, and a register or upper-layer
+routing for the response path.
 
 Run 13 still misses three own targets and one sign-off item. The response
 data of ``u_bank0`` reaches the APB core in the east region through about 320
