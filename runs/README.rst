@@ -221,3 +221,33 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,215
      - ``sdu_top_closure.rst``
+   * - sdu_bank, clean make signoff
+     - 480fd26
+     - GDS, SIGNOFF PASS (28)
+     - +41.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,331
+     - README
+   * - sdu_bank_eco, on the clean partition
+     - 480fd26
+     - GDS, 28 checks pass, goal nets_rerouted 81 of 80
+     - +40.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,331
+     - README
+   * - sdu_top, clean make signoff
+     - 480fd26
+     - GDS, SIGNOFF FAIL (electrical, one net)
+     - +6.8
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 3,190
+     - ``sdu_top_closure.rst``

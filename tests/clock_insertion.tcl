@@ -44,8 +44,8 @@ foreach pin $pins {
 puts "flat: [llength $registers] register pins and [llength $macros] SRAM pins on clk"
 
 # Write every arrival to a file when asked, for the tree's analysis
-set dump [flat_env CLOCK_DUMP ""]
-if {$dump ne ""} {
+set dump [flat_env CLOCK_DUMP none]
+if {$dump ne "none"} {
   set stream [open $dump w]
   foreach item [concat $registers $macros] {
     puts $stream [format "%.2f %s" {*}$item]
