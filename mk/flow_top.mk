@@ -129,8 +129,10 @@ top-channels-bad:
 # Slew, load, setup and hold are repaired on sign-off's own extraction of the
 # routed database, one SPEF a corner, the changed nets routed again, and the
 # final report and GDS written in the variant eco, which sign-off reads. The
-# margins cover only the nets that the ECO routes again, which it times on
-# global-route estimates.
+# paths through the partitions' ports are held to the partition's port
+# budgets (flow/sdu_top/port_budgets.tcl), and slew and load are judged again
+# on the global routes before detailed routing. The margins cover only the
+# nets that the ECO routes again.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SLEW_MARGIN ?= 10
@@ -148,6 +150,7 @@ top-eco:
 	cp $(TOP_ECO_EXTRACTION)/parasitics/FF.spef $(TOP_ECO_RESULTS)/6_eco_source_fast.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/sdu_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		PORT_INPUT_NS="$$($(TARGETS_PORT_LIMIT) input_ns)" PORT_OUTPUT_NS="$$($(TARGETS_PORT_LIMIT) output_ns)"
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds

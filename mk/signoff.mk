@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff
 BANK_SYNTH_V := build/flow/results/asap7/sdu_bank/base/1_2_yosys.v
 BANK_PLACED := build/flow/results/asap7/sdu_bank/base/3_place.odb
 
-.PHONY: signoff-function signoff-early-bank signoff-early-top ci signoff bank-signoff
+.PHONY: signoff-function signoff-early-bank signoff-early-top ci signoff signoff-chain bank-signoff
 
 # Lock, design description, bench, coverage and mutants at both levels
 signoff-function:
@@ -50,20 +50,46 @@ bank-signoff: bank-views
 # Both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks of the targets that sign-off does not measure and
 # the bad case of each, then the late change's partition and top levels,
-# every step counted
-SIGNOFF_STEPS := bank-signoff top-final top-eco top-signoff \
-	top-flat-timing top-clock-insertion top-channels check-slvt check-utilization \
-	check-port-budgets check-port-budgets-ff scan-flush-bank scan-flush-top four-state \
-	top-flat-timing-bad top-clock-insertion-bad top-channels-bad check-slvt-bad \
-	check-utilization-bad check-port-budgets-bad scan-flush-bad bank-check-floorplan-bad \
-	bank-via-widths-bad eco-spares eco-spares-bad eco-bench eco-bench-frozen-fails eco-bank-signoff \
-	eco-lef-pins-bad eco-top-signoff
+# every step counted.
+# The partition's views come first, since everything else reads them. Then the
+# partition's chain (its sign-off, its own checks and the late change's
+# partition level) runs beside the top's flow and timing ECO; once both have
+# ended, the top's sign-off and the flat checks run beside the late change's
+# top level. Each chain runs its steps in order and goes on past a failed one;
+# every step's output goes to build/signoff_steps/STEP.log.
+SIGNOFF_FIRST := bank-views
+SIGNOFF_PARTITION := bank-signoff check-utilization scan-flush-bank four-state check-slvt-bad \
+	check-utilization-bad scan-flush-bad bank-check-floorplan-bad bank-via-widths-bad eco-lef-pins-bad \
+	eco-spares eco-spares-bad eco-bench eco-bench-frozen-fails eco-bank-signoff
+SIGNOFF_TOP := top-final top-eco
+SIGNOFF_TOP_CHECKS := top-signoff top-flat-timing top-clock-insertion top-channels check-slvt \
+	check-port-budgets check-port-budgets-ff scan-flush-top top-flat-timing-bad top-clock-insertion-bad \
+	top-channels-bad check-port-budgets-bad
+SIGNOFF_ECO_TOP := eco-top-signoff
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PARTITION) $(SIGNOFF_TOP) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_ECO_TOP)
+SIGNOFF_LOGS := build/signoff_steps
+
+# Run one chain: make signoff-chain CHAIN="step ..." NAME=label
+signoff-chain:
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for step in $(CHAIN); do \
+		echo "signoff: $(NAME): make $$step ($$(date -u +%H:%M:%S))"; \
+		if $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+			echo "signoff: $(NAME): make $$step passed"; echo passed > $(SIGNOFF_LOGS)/$$step.result; \
+		else echo "signoff: $(NAME): make $$step failed"; tail -5 $(SIGNOFF_LOGS)/$$step.log; \
+			echo failed > $(SIGNOFF_LOGS)/$$step.result; fi; \
+	done
 
 signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_FIRST)" NAME=views
+	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_PARTITION)" NAME=partition & \
+	$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_TOP)" NAME=top; wait
+	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_TOP_CHECKS)" NAME=top-checks & \
+	$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_ECO_TOP)" NAME=eco-top; wait
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: make $$step"; \
-		if $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record; then passed=$$((passed + 1)); \
+		if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "signoff: make $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \

@@ -42,6 +42,12 @@ global_route -start_incremental
 # to the partitions and the top's branches differently from the routed wires.
 source $::env(TOP_FLOW)/clock_balance.tcl
 
+# Hold the paths through the partitions' ports to their budgets
+# Sign-off times the partitions' real views, which pass paths that take more
+# than their share; the project's port-budget check does not.
+source $::env(TOP_FLOW)/port_budgets.tcl
+report_eco budgets
+
 # Repair slew, load, setup and hold on the extracted parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -52,34 +58,58 @@ report_added_cells $cells_before_eco eco
 report_eco after
 
 # Unroute every net whose cells were added, resized or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+proc unroute_touched {before extra} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach name $::balance_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
+  foreach name $extra {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  return [dict size $touched]
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [unroute_touched $before $::balance_nets] nets to route again"
 global_route -end_incremental
+
+# Judge slew and load again on the global routes
+# A net that the repairs created or changed has no extraction in this
+# session, so they judged it without its wire: on the clean run at 480fd26 a
+# BUFx2 put in front of a 168 um net left 0.38 ns of slew at SS against 0.32.
+# Every net is now estimated from its global route, and whatever misses slew
+# or load there is repaired and routed again.
+estimate_parasitics -global_routing
+report_eco "global route"
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  set routed [placement_record]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  puts "eco: [unroute_touched $routed {}] nets to route again after the second repair"
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_eco "second repair"
+}
 
 # Route them, then fill and connect the supplies again
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1

@@ -1,0 +1,176 @@
+# sdu_top: the partitions' port budgets as the timing ECO's own requirement
+#
+# Sourced by eco.tcl after the SDC and the parasitics are read, before the
+# repairs. Nothing here reaches the written SDC or the sign-off run: the
+# assigned arcs and the moved input reference live in the ECO session only.
+#
+# Port budgets. The partition's specification splits each register-to-register
+# path through a port: at most PORT_OUTPUT_NS (PORT_INPUT_NS) of the period
+# lies outside the partition, counted from M, the mean clock arrival at that
+# copy's registers, and the outside part is never negative (hold side). The
+# top's sign-off times the partition's real views, which use less than their
+# share, so it passes paths that take more than theirs. Here every
+# clock-to-output arc of each copy is assigned the latest and earliest time
+# that the budget lets the partition take, and every setup and hold check of
+# its inputs the time that the budget leaves it, so that the top's own setup
+# and hold checks at those ports become the budget:
+#   output, setup: arrival at the pin = M + T - U(setup) - budget
+#   output, hold:  arrival at the pin = M + U(hold) + lower end
+#   input, setup:  required at the pin = M + budget
+#   input, hold:   required at the pin = M + lower end
+# M is the arrival at the copy's clock pin, midway between early and late as
+# the check takes it, plus the view's internal latency, per corner. An arc
+# starts from the early (hold) or late (setup) arrival at the clock pin and is
+# derated like any cell, so each value is set back by both.
+#
+source $::env(SIGNOFF_SDC_HELPER)
+source $::env(TOP_FLOW)/clock_tree.tcl
+
+# Early, late and midway arrival of clk at a pin in ps, at one corner
+proc budget_arrival_ps {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set found {}
+    dict for {key seconds} [::clock_arrival::edges $vertex rise $side] {
+      if {[lindex $key 0] eq "clk" && [lindex $key 1] eq $corner && [lindex $key 2] eq "rise"} {
+        lappend found [sta::time_sta_ui $seconds]
+      }
+    }
+    if {![llength $found]} {
+      error "port_budgets: no $side clk arrival at $pin_name at $corner"
+    }
+    lappend times [tcl::mathfunc::$side {*}$found]
+  }
+  lassign $times early late
+  list $early $late [expr {($early + $late) / 2}]
+}
+
+# Period and uncertainty as the session has them
+set budget_period [get_property [get_clocks clk] period]
+set budget_sdc [file tempfile budget_sdc_path]
+close $budget_sdc
+write_sdc $budget_sdc_path
+set budget_uncertainty [dict create setup "" hold ""]
+set file [open $budget_sdc_path]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_clock_uncertainty(?: -(setup|hold))? (\S+) (?:\[get_clocks \{?)?clk\M} $line -> which value]} {
+    foreach key [expr {$which eq "" ? {setup hold} : $which}] {
+      dict set budget_uncertainty $key $value
+    }
+  }
+}
+close $file
+# Cell derates, which the assigned arcs get too
+set budget_derate [dict create early "" late ""]
+set file [open $budget_sdc_path]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_timing_derate(?: -cell_delay)? -(early|late) (\S+)$} $line -> which value]} {
+    dict set budget_derate $which $value
+  }
+}
+close $file
+dict for {key value} $budget_derate {
+  if {$value eq ""} {
+    error "port_budgets: no $key cell derate for the whole design in the session's SDC"
+  }
+}
+file delete $budget_sdc_path
+dict for {key value} $budget_uncertainty {
+  if {$value eq ""} {
+    error "port_budgets: no $key uncertainty on clk in the session's SDC"
+  }
+}
+# Each budget is a range in ns, its lower end for the hold side
+foreach {name variable} {input PORT_INPUT_NS output PORT_OUTPUT_NS} {
+  set range [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $::env($variable)]
+  if {[llength $range] != 2} {
+    error "port_budgets: $variable is not a range of two times: $::env($variable)"
+  }
+  set budget_low($name) [expr {1000.0 * [lindex $range 0]}]
+  set budget_high($name) [expr {1000.0 * [lindex $range 1]}]
+}
+set budget_input $budget_high(input)
+set budget_output $budget_high(output)
+puts [format "port_budgets: period %.1f ps, uncertainty %.1f ps setup and %.1f ps hold, budgets %.1f to %.1f ps in and %.1f to %.1f ps out" \
+  $budget_period [dict get $budget_uncertainty setup] [dict get $budget_uncertainty hold] \
+  $budget_low(input) $budget_input $budget_low(output) $budget_output]
+
+# Internal latency of the partition's registers at each corner, from its views
+# A view gives its earliest and latest register (min_ and max_clock_tree_path);
+# the mean lies midway between them: on the clean run at 480fd26, the fast
+# view's 97.6 and 135.8 ps put u_bank1's mean at 245.6 ps, where flat timing
+# measured 245.4.
+proc budget_view_latency_ps {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set means {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set values {}
+    set start 0
+    while {[set start [string first "timing_type : $type" $text $start]] >= 0} {
+      foreach table {cell_rise cell_fall} {
+        set pattern [string map [list TABLE $table] {TABLE\s*\([^\x7b]*\x7b\s*values\s*\(([^)]*)\)}]
+        if {![regexp -start $start -indices $pattern $text -> range]} {
+          error "port_budgets: $liberty has a $type without $table"
+        }
+        lappend values {*}[regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} [string range $text {*}$range]]
+      }
+      incr start
+    }
+    if {![llength $values]} {
+      error "port_budgets: $liberty has no $type"
+    }
+    lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  expr {([lindex $means 0] + [lindex $means 1]) / 2}
+}
+set budget_latency(slow) [budget_view_latency_ps $::env(TOP_BANK_LIB_SLOW)]
+set budget_latency(fast) [budget_view_latency_ps $::env(TOP_BANK_LIB_FAST)]
+set budget_copies [lsort [lmap cell [get_cells -filter "ref_name == sdu_bank" *] {get_full_name $cell}]]
+if {![llength $budget_copies]} {
+  error "port_budgets: the top holds no sdu_bank"
+}
+
+set budget_counts [dict create output 0 input 0]
+set early_derate [dict get $budget_derate early]
+set late_derate [dict get $budget_derate late]
+set setup_u [dict get $budget_uncertainty setup]
+set hold_u [dict get $budget_uncertainty hold]
+foreach copy $budget_copies {
+  set clock_pin [get_pins $copy/clk]
+  foreach corner {slow fast} {
+    lassign [budget_arrival_ps $copy/clk $corner] early late mid
+    set mean [expr {$mid + $budget_latency($corner)}]
+    puts [format "port_budgets: %s registers about %.1f ps at %s (clock pin %.1f to %.1f, internal %.1f)" \
+      $copy $mean $corner $early $late $budget_latency($corner)]
+    set out_late [expr {($mean + $budget_period - $setup_u - $budget_output - $late) / $late_derate}]
+    set out_early [expr {($mean + $hold_u + $budget_low(output) - $early) / $early_derate}]
+    set in_setup [expr {$early + $budget_period - $setup_u - $mean - $budget_input}]
+    set in_hold [expr {$mean + $budget_low(input) - $late - $hold_u}]
+    foreach edge [get_timing_edges -from $clock_pin] {
+      set to [get_pins [get_full_name [$edge to_pin]]]
+      # Scan ports carry no data in func, where the budgets apply
+      if {[string match scan_* [get_property $to lib_pin_name]]} {
+        continue
+      }
+      switch [$edge role] {
+        "Reg Clk to Q" {
+          set_assigned_delay -cell -scene $corner -max -from $clock_pin -to $to $out_late
+          set_assigned_delay -cell -scene $corner -min -from $clock_pin -to $to $out_early
+          if {$corner eq "slow"} {dict incr budget_counts output}
+        }
+        setup {
+          set_assigned_check -setup -scene $corner -from $clock_pin -to $to $in_setup
+          if {$corner eq "slow"} {dict incr budget_counts input}
+        }
+        hold {
+          set_assigned_check -hold -scene $corner -from $clock_pin -to $to $in_hold
+        }
+      }
+    }
+  }
+}
+puts "port_budgets: [dict get $budget_counts output] output and [dict get $budget_counts input] input arcs of [llength $budget_copies] copies set to their budgets"
