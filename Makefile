@@ -19,3 +19,4 @@ include mk/targets.mk
 -include mk/eco_verify.mk
 -include mk/eco_bank.mk
 -include mk/eco_top.mk
+include mk/handoff.mk

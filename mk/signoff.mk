@@ -55,8 +55,9 @@ bank-signoff: bank-views
 # partition's chain (its sign-off, its own checks and the late change's
 # partition level) runs beside the top's flow and timing ECO; once both have
 # ended, the top's sign-off and the flat checks run beside the late change's
-# top level. Each chain runs its steps in order and goes on past a failed one;
-# every step's output goes to build/signoff_steps/STEP.log.
+# top level, and the hand-off views are collected last. Each chain runs its
+# steps in order and goes on past a failed one, and every step's output goes
+# to build/signoff_steps/STEP.log.
 SIGNOFF_FIRST := bank-views
 SIGNOFF_PARTITION := bank-signoff check-utilization scan-flush-bank four-state check-slvt-bad \
 	check-utilization-bad scan-flush-bad bank-check-floorplan-bad bank-via-widths-bad eco-lef-pins-bad \
@@ -66,7 +67,9 @@ SIGNOFF_TOP_CHECKS := top-signoff top-flat-timing top-clock-insertion top-channe
 	check-port-budgets check-port-budgets-ff scan-flush-top top-flat-timing-bad top-clock-insertion-bad \
 	top-channels-bad check-port-budgets-bad
 SIGNOFF_ECO_TOP := eco-top-signoff
-SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PARTITION) $(SIGNOFF_TOP) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_ECO_TOP)
+SIGNOFF_LAST := handoff
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PARTITION) $(SIGNOFF_TOP) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_ECO_TOP) \
+	$(SIGNOFF_LAST)
 SIGNOFF_LOGS := build/signoff_steps
 
 # Run one chain: make signoff-chain CHAIN="step ..." NAME=label
@@ -87,6 +90,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_TOP)" NAME=top; wait
 	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_TOP_CHECKS)" NAME=top-checks & \
 	$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_ECO_TOP)" NAME=eco-top; wait
+	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_LAST)" NAME=handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \

@@ -84,13 +84,24 @@ proc add_pad {inst} {
 }
 
 # Move a branch to its target, one pad at a time, while that brings it nearer
+# The first pad of a branch sits on the net that the branch shares with its
+# siblings, and a net whose pins change loses its extracted parasitics in this
+# session. A trial pad on clk_bank_east that was taken out again left the
+# spine net without wire and made the east partitions' clock pins read 22.6 ps
+# early for the rest of the session. A branch therefore keeps the pads it was
+# built with down to the first, and one built without pads stays so.
 proc balance_branch {inst sinks target corner {measure mean_late_ps}} {
   set before [$measure $sinks $corner]
   set now $before
   set moves 0
+  if {![llength [branch_pads $inst]]} {
+    puts [format "clock_balance: %s at %.1f ps at %s, target %.1f ps, built without pads and left so" \
+      [$inst getName] $now $corner $target]
+    return $now
+  }
   while {$moves < 12} {
     if {$now > $target} {
-      if {![llength [branch_pads $inst]]} {
+      if {[llength [branch_pads $inst]] <= 1} {
         break
       }
       remove_pad $inst

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Timing summary tables for the timing notes"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+
+
+def table(header, rows):
+    widths = [max(len(header[index]), *(len(row[index]) for row in rows)) for index in range(len(header))]
+    rule = "  ".join("=" * size for size in widths)
+    lines = [rule, "  ".join(text.ljust(size) for text, size in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(text.ljust(size) for text, size in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def signoff_rows(label, report_path):
+    report = json.loads(Path(report_path).read_text())
+    figures = report.get("figures", {})
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
+            hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
+            if setup is None or hold is None:
+                sys.exit(f"timing_summary: {report_path} has no slack for {mode} at {corner}")
+            rows.append((label, mode, corner, f"{1000 * setup:+.1f}", tns(setup), f"{1000 * hold:+.1f}", tns(hold)))
+    print(f"timing_summary: {label}: {report.get('verdict')} in {report_path}", file=sys.stderr)
+    return rows, report.get("verdict", "")
+
+
+def tns(slack_ns):
+    # Sign-off reports the worst slack only, so the total is known only when nothing fails
+    return "0" if slack_ns >= 0 else "see report"
+
+
+def flat_rows(paths):
+    rows = []
+    pattern = re.compile(r"^flat: (\w+) (\w+) (setup|hold) worst slack (-?[\d.]+) ps, TNS (-?[\d.]+) ps, (\d+) failing")
+    found = {}
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = pattern.match(line)
+            if match:
+                mode, corner, kind, worst, total, count = match.groups()
+                found[(mode, corner, kind)] = (float(worst), float(total), int(count))
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner, "setup") in found and (mode, corner, "hold") in found:
+                setup = found[(mode, corner, "setup")]
+                hold = found[(mode, corner, "hold")]
+                rows.append(("flat", mode, corner, f"{setup[0]:+.1f}", f"{setup[1]:.1f}",
+                             f"{hold[0]:+.1f}", f"{hold[1]:.1f}"))
+    if not rows:
+        sys.exit("timing_summary: no flat timing line in " + " ".join(paths))
+    return rows
+
+
+def insertion_rows(paths):
+    pattern = re.compile(r"^flat: (\w+) insertion ([\d.]+) ps against ([\d.]+) ps, skew ([\d.]+) ps against ([\d.]+) ps")
+    rows = []
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = pattern.match(line)
+            if match:
+                corner, insertion, insertion_limit, skew, skew_limit = match.groups()
+                rows.append((corner, insertion, insertion_limit, skew, skew_limit))
+    if not rows:
+        sys.exit("timing_summary: no insertion line in " + " ".join(paths))
+    return table(("Corner", "Insertion (ps)", "Limit", "Skew (ps)", "Limit"), rows)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", action="append", default=[], metavar="LABEL=REPORT",
+                        help="a sign-off report.json and the label of its level")
+    parser.add_argument("--flat", action="append", default=[], help="a flat timing log")
+    parser.add_argument("--insertion", action="append", default=[], help="a clock insertion log")
+    args = parser.parse_args()
+    rows = []
+    for item in args.signoff:
+        label, _, path = item.partition("=")
+        if not path:
+            parser.error(f"--signoff wants LABEL=REPORT, not {item}")
+        level_rows, _ = signoff_rows(label, path)
+        rows.extend(level_rows)
+    if args.flat:
+        rows.extend(flat_rows(args.flat))
+    if rows:
+        print("\n".join(table(("Level", "Mode", "Corner", "Setup WNS (ps)", "Setup TNS (ps)",
+                                "Hold WNS (ps)", "Hold TNS (ps)"), rows)))
+    if args.insertion:
+        print()
+        print("\n".join(insertion_rows(args.insertion)))
+
+
+if __name__ == "__main__":
+    main()
