@@ -41,6 +41,7 @@ global_route -start_incremental
 # The tree was balanced on placement estimates, which read the long feeds
 # to the partitions and the top's branches differently from the routed wires.
 source $::env(TOP_FLOW)/clock_balance.tcl
+source $::env(TOP_FLOW)/useful_skew.tcl
 
 # Hold the paths through the partitions' ports to their budgets
 # Sign-off times the partitions' real views, which pass paths that take more
