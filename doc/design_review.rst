@@ -224,7 +224,8 @@ Findings from layout
 --------------------
 
 Flat timing across both levels found one fault of the plan that only an RTL
-change could remove.
+change could remove (L1), and the clean runs found three places where the
+top's timing did not see what the project's own checks measure.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +252,39 @@ change could remove.
        ``u_bank3`` at 347.6 and 292.5 ps in top run 13. Bench runs
        (``test=workload`` 1,000 updates per 1,000 cycles,
        ``test=backpressure``). Pass
+   * - L2
+     - The top is timed through the partition's Liberty views, which use less
+       than their 40% of the period, so sign-off passes paths through a
+       partition port that take more than the 60% outside. In the clean run at
+       480fd26 the fire outputs of the east column came up to 18.0 ps below the
+       hold side of their budget at FF, and three ports were over at SS.
+     - serious
+     - The top's timing ECO assigns each partition arc the time that its
+       budget allows, from the copy's mean register arrival, so its setup and
+       hold repairs meet the budgets (``flow/sdu_top/port_budgets.tcl``).
+     - ``make check-port-budgets``, ``check-port-budgets-ff``: every hold side
+       met on the clean run's top with ECO eco3 (worst +31.8 ps). Pass
+   * - L3
+     - ``rsp_valid`` of ``u_bank0`` reaches the APB core through an OR tree of
+       about 400 um that runs from the north margin to the south margin, and
+       took 758.3 ps outside the partition after the budget-aware ECO.
+     - moderate
+     - The ECO clocks the core's ``beat_q`` register 60 ps later at SS; its own
+       paths have over 440 ps of slack (``flow/sdu_top/useful_skew.tcl``).
+     - ``make check-port-budgets`` and the skew check in the clean run
+       (README)
+   * - L4
+     - A net whose pins change in an ECO session loses its extraction and is
+       timed without wire. The top's ECO put a BUFx2 in front of a 168 um net
+       (0.3825 ns of slew at sign-off against 0.32), and a trial clock pad
+       that it took out again made the east partitions' clock pins read 22.6
+       ps early for the rest of the session.
+     - serious
+     - The ECO judges slew and load again on global-route estimates of every
+       net before detailed routing, and a clock branch keeps its first pad, so
+       the nets that branches share are never changed.
+     - Sign-off's ``electrical`` check on the clean run's top with ECO eco3,
+       no miss. Pass
 
 Review of the late change
 -------------------------

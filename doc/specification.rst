@@ -445,7 +445,13 @@ insertion and skew`_.
   latest register's clock rose from 269 to 400 ps at SS.
 * The top's branches are balanced at the tree on placement estimates and
   again in the timing ECO on sign-off's extraction, on late arrivals at SS,
-  by adding or removing BUFx2 pads ahead of each branch buffer.
+  by adding or removing BUFx2 pads ahead of each branch buffer. A branch
+  keeps its first pad, because a change on the net that it shares with its
+  siblings would drop that net's extraction in the ECO session.
+* The APB core's response-valid register (``beat_q``) is clocked about 60 ps
+  late at SS by three pads in front of its clock pin. Its input comes from
+  all four partitions through an OR tree of about 400 um, and its own paths
+  have over 440 ps of slack.
 
 Resets
 ------
@@ -704,6 +710,14 @@ which holds at most a buffer and the ready gate. The longest outside paths,
 the update wires to the far end of ``u_bank1`` (about 230 um) and the fire
 wires from ``u_bank0`` to the east region (about 270 um), fit without a
 register stage.
+
+The top's sign-off times the partitions through their views, which pass a
+path that takes more than its 705.6 ps outside as long as the partition uses
+less than its 470.4 ps inside. The top's timing ECO therefore gives each
+partition arc the time that the budget allows, from the copy's mean register
+arrival (its clock pin plus the midpoint of the view's earliest and latest
+register), and its setup and hold repairs then meet the budgets themselves.
+The outside part is never negative, so the hold side of every port is 0 ps.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

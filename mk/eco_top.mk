@@ -98,3 +98,33 @@ eco-top-signoff: eco-cases eco-top
 	signoff run signoff/sdu_top_eco.toml -D frozen=$(ECO_TOP_FROZEN) -D overcount=$(ECO_TOP_RESULTS) \
 		-D views=$(ECO_TOP_BANK_VIEWS) -D bank=$(ECO_TOP_BANK_RESULTS) \
 		--out $(ECO_TOP_SIGNOFF_OUT) -j 8 $(SIGNOFF_RECORD)
+
+# The project's own checks on the late change's databases of both levels
+# Flat timing, insertion and skew, port budgets, scan flush, SLVT share and
+# the four-state simulation, each on the ECO netlists and sign-off runs, with
+# their logs under build/eco_top.
+ECO_CHECKS := flat-timing clock-insertion port-budgets port-budgets-ff scan-flush slvt four-state
+ECO_CHECK_FLAT = TOP_SIGNOFF_OUT=$(ECO_TOP_SIGNOFF_OUT) BANK_SIGNOFF_OUT=build/signoff/sdu_bank_eco \
+	TOP_BUILD=$(ECO_TOP_CHECKS) FLAT_TOP=$(ECO_TOP_SIGNOFF_OUT) FLAT_BANK=build/signoff/sdu_bank_eco \
+	TARGETS_BUILD=$(ECO_TOP_CHECKS)/targets
+.PHONY: eco-checks
+eco-checks:
+	@mkdir -p $(ECO_TOP_CHECKS); failed=0; \
+	for check in $(ECO_CHECKS); do \
+		case $$check in \
+		flat-timing) command="$(MAKE) --no-print-directory top-flat-timing $(ECO_CHECK_FLAT)";; \
+		clock-insertion) command="$(MAKE) --no-print-directory top-clock-insertion $(ECO_CHECK_FLAT)";; \
+		port-budgets) command="$(MAKE) --no-print-directory check-port-budgets $(ECO_CHECK_FLAT)";; \
+		port-budgets-ff) command="$(MAKE) --no-print-directory check-port-budgets-ff $(ECO_CHECK_FLAT)";; \
+		scan-flush) command="$(MAKE) --no-print-directory scan-flush-top SCAN_BUILD=$(ECO_TOP_CHECKS)/scan \
+			SCAN_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v SCAN_BANK_NETLIST=$(ECO_TOP_BANK_RESULTS)/6_final.v";; \
+		slvt) command="$(MAKE) --no-print-directory check-slvt TARGETS_BUILD=$(ECO_TOP_CHECKS)/targets \
+			SLVT_PARTITION=$(ECO_TOP_BANK_RESULTS)/6_final.v SLVT_TOP=$(ECO_TOP_RESULTS)/6_final.v";; \
+		four-state) command="env FOUR_STATE_DESIGN=designs/sdu_top_eco.json FOUR_STATE_SOURCES=build/eco/src \
+			FOUR_STATE_OUT=$(ECO_TOP_CHECKS)/four_state sh tests/four_state.sh";; \
+		esac; \
+		echo "eco-checks: $$check"; \
+		if $$command > $(ECO_TOP_CHECKS)/$$check.log 2>&1; then echo "eco-checks: $$check passed"; \
+		else failed=$$((failed + 1)); echo "eco-checks: $$check failed"; tail -3 $(ECO_TOP_CHECKS)/$$check.log; fi; \
+	done; \
+	echo "eco-checks: $$failed of $(words $(ECO_CHECKS)) failed"; test $$failed -eq 0

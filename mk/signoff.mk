@@ -66,7 +66,7 @@ SIGNOFF_TOP := top-final top-eco
 SIGNOFF_TOP_CHECKS := top-signoff top-flat-timing top-clock-insertion top-channels check-slvt \
 	check-port-budgets check-port-budgets-ff scan-flush-top top-flat-timing-bad top-clock-insertion-bad \
 	top-channels-bad check-port-budgets-bad
-SIGNOFF_ECO_TOP := eco-top-signoff
+SIGNOFF_ECO_TOP := eco-top-signoff eco-checks
 SIGNOFF_LAST := handoff
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PARTITION) $(SIGNOFF_TOP) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_ECO_TOP) \
 	$(SIGNOFF_LAST)

@@ -96,20 +96,60 @@ global_route -end_incremental
 # A net that the repairs created or changed has no extraction in this
 # session, so they judged it without its wire: on the clean run at 480fd26 a
 # BUFx2 put in front of a 168 um net left 0.38 ns of slew at SS against 0.32.
-# Every net is now estimated from its global route, and whatever misses slew
-# or load there is repaired and routed again.
+# Every net is now estimated from its global route, and the driver of each
+# slew or load miss there is sized up to at least BUFx12f. repair_design
+# itself stops on these estimates in an incremental route (RSZ-0074).
+proc miss_drivers {} {
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin]} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
 estimate_parasitics -global_routing
 report_eco "global route"
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+set misses [miss_drivers]
+if {[llength $misses]} {
   set routed [placement_record]
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  foreach name $misses {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
+      puts "eco: $name ($master) misses slew or load on the global route and is not a buffer, left as it is"
+      continue
+    }
+    set drives {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set index [lsearch $drives $drive]
+    set next [lindex $drives [expr {max($index + 1, [lsearch $drives BUFx12f])}]]
+    set stronger [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+    if {$next eq "" || $stronger eq "NULL"} {
+      puts "eco: $name ($master) misses slew or load on the global route and has no stronger buffer, left as it is"
+      continue
+    }
+    $inst swapMaster $stronger
+    puts "eco: $name sized from $master to [$stronger getName] for slew or load on the global route"
+  }
   detailed_placement
   check_placement -verbose
-  puts "eco: [unroute_touched $routed {}] nets to route again after the second repair"
+  puts "eco: [unroute_touched $routed {}] nets to route again after sizing"
   global_route -end_incremental
   estimate_parasitics -global_routing
-  report_eco "second repair"
+  report_eco "after sizing"
 }
 
 # Route them, then fill and connect the supplies again
