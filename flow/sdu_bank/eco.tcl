@@ -403,42 +403,147 @@ foreach name [lsort [dict keys $touched]] {
 }
 global_route -end_incremental
 
-# Route the touched nets
-# A pin without an access point (DRT-1231) can stop the router on a net
-# that was not touched. That net's wire is destroyed too and the route is
-# run again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+# Route the touched nets in a session of their own
+# The router rips up and changes the wires of untouched neighbours while it
+# repairs violations, even when they are FIXED or dont_touch. The other
+# session holds every untouched net as special wiring, which the router
+# leaves alone, and only the touched nets' new wires are copied back here.
+set ::env(ECO_ROUTE_DB) $::env(OBJECTS_DIR)/6_eco_route.odb
+set ::env(ECO_ROUTE_NETS) $::env(OBJECTS_DIR)/6_eco_route_nets.txt
+set ::env(ECO_ROUTE_WIRES) $::env(OBJECTS_DIR)/6_eco_route_wires.txt
+write_db $::env(ECO_ROUTE_DB)
+set list_file [open $::env(ECO_ROUTE_NETS) w]
+puts $list_file [join [lsort [dict keys $touched]] \n]
+close $list_file
+exec {*}$::env(OPENROAD_CMD) -no_splash $::env(BANK_FLOW)/eco_route.tcl >@ stdout 2>@ stderr
+
+# Copy the new wires into the touched nets
+# A net that the other session released for pin access is counted as
+# touched, and its frozen wire is replaced too.
+set tech [[ord::get_db] getTech]
 set rerouted_extra {}
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt > 3 || ![llength $pins]} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin_name} $pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco: DRT-1231 on $pin_name, net [$net getName] routed again"
-    lappend rerouted_extra [$net getName]
+set encoder [odb::dbWireEncoder]
+set routes [open $::env(ECO_ROUTE_WIRES)]
+while {[gets $routes line] >= 0} {
+  lassign $line name jumpers released steps
+  set net [$block findNet $name]
+  if {$released} {
+    lappend rerouted_extra $name
     touch $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  }
+  if {![dict exists $touched $name]} {
+    error "eco: the route session returned $name, which was not touched"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength $steps]} {
+    continue
+  }
+  set junctions [dict create]
+  $encoder begin [odb::dbWire_create $net]
+  foreach step $steps {
+    set values [lrange $step 1 end]
+    switch [lindex $step 0] {
+      path {
+        lassign $values layer type
+        $encoder newPath [$tech findLayer $layer] $type
+      }
+      junction {
+        lassign $values junction type
+        $encoder newPath [dict get $junctions $junction] $type
+      }
+      point {
+        dict set junctions [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 end]]
+      }
+      tech_via {
+        lassign $values junction via
+        dict set junctions $junction [$encoder addTechVia [$tech findVia $via]]
+      }
+      via {
+        lassign $values junction via
+        if {[$block findVia $via] eq "NULL"} {
+          error "eco: via $via of $name is not in the database"
+        }
+        dict set junctions $junction [$encoder addVia [$block findVia $via]]
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+      iterm {
+        lassign $values inst pin
+        $encoder addITerm [[$block findInst $inst] findITerm $pin]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $values 0]]
+      }
     }
+  }
+  $encoder end
+  $net setJumpers $jumpers
+}
+close $routes
+
+# Check that every touched net with two pins or more is routed
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "eco: $name came back without a wire"
   }
 }
 
-# Repair antennas with jumpers alone, since a diode would be a new cell
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas -jumper_only
-  detailed_route {*}$route_args
+# Check the new wires against their neighbours
+# The route session saw the untouched nets only as special wiring, so the
+# router's rule check runs again here over the touched nets' extent. A
+# marker between a touched net and any other object stops the change.
+# Markers within one net are left out, because that session checked each
+# touched net against itself in full, while a single check reports false
+# ones of that kind where its tiles cut a wire.
+set extent {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![llength $extent]} {
+        set extent [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      lassign $extent x_low y_low x_high y_high
+      set extent [list [expr {min($x_low, [$shape xMin])}] [expr {min($y_low, [$shape yMin])}] \
+        [expr {max($x_high, [$shape xMax])}] [expr {max($y_high, [$shape yMax])}]]
+    }
+  }
 }
+set check_file $::env(REPORTS_DIR)/6_eco_check_drc.rpt
+drt::check_drc -box $extent -output_file $check_file -marker_name eco_check
+odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_check]
+set touched_names [lmap name [dict keys $touched] {string map {\\ {}} $name}]
+set check_report [open $check_file]
+set markers 0
+foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $check_report]] {
+  set sources [lsort -unique [lmap source $sources {string map {\\ {}} [regsub {^net:} $source {}]}]]
+  if {[llength $sources] < 2} {
+    continue
+  }
+  foreach source $sources {
+    if {$source in $touched_names} {
+      incr markers
+      break
+    }
+  }
+}
+close $check_report
+puts "eco: $markers rule markers between touched nets and others in [join $extent { }]"
+if {$markers} {
+  error "eco: the new wires break rules against their neighbours, see $check_file"
+}
+
+# Check the antennas of the whole partition
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # Connect the supplies

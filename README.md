@@ -94,11 +94,13 @@ Open:
 - Flat hold at FF: -1.7 ps from `dsp7_ready` to `u_dispatch.dsp_valid[7]`,
   one of the late dispatch port registers. The second balance moves them
   about 25 ps earlier.
-- Top sign-off: one net that the timing ECO routed again reads 0.3825 ns of
-  slew at SS against 0.32 (`wire9228/A`); the ECO predicted no slew miss on
-  its global-route estimate of that net. Top run 13 instead had one north
-  margin register at 71.6 ps of clock slew at TT, on a mid-level net of its
-  tree.
+- Top sign-off: one net that the timing ECO routed again read 0.3825 ns of
+  slew at SS against 0.32 (`wire9228/A`), because the ECO timed the BUFx2 that
+  it had put in front of that 168 um net without wire. The ECO now judges
+  slew and load again on the global routes and sizes up the drivers of the
+  misses there (50168cd); on the clean run's routed top its variant eco3 left
+  no slew or load miss at sign-off, so the pending row went. A clean run on
+  the new ECO has not finished yet.
 - Port budgets: `rsp_valid` and `rsp_data` of `u_bank0` reach the APB core
   in the east region through about 320 ps of long wires (up to 778.0 ps
   against 705.6 at SS), and the fire outputs of the east column fall below
@@ -108,11 +110,17 @@ Open:
   output, so its repair does not see the budget. Planned: a hold requirement
   on the top's side of each partition output in the ECO, and a register or
   upper-layer routing on the response path.
-- Late change: the partition level misses its planned goal of at most 80
-  rerouted nets with 81 (the router reroutes neighbours of the 64 touched
-  nets). The top level was run on top run 13 only (no repair called for, 0
-  cells, 0 nets; sign-off passes but for the clock slew above and the
-  partition's record then), not on the clean run's databases.
+- Late change: the partition level missed its planned goal of at most 80
+  rerouted nets with 81, because the router rerouted neighbours of the 64
+  touched nets. The ECO now routes the touched nets in a session of its own
+  in which every other net is held as special wiring, and copies their new
+  wires back (`flow/sdu_bank/eco_route.tcl`); on the clean run's partition
+  sign-off then read 64 rerouted nets, 0 cells added, moved or removed, and
+  passed every other check, so the pending row went. A rule check over the
+  touched nets' extent stops the ECO on any marker between a touched net and
+  another; it was seen to fail on the first version's database (three M4
+  end-of-line markers against an untouched net), but no make target repeats
+  that bad case.
 - Hand-off views (`make handoff`), `doc/integration.rst` port table and
   `doc/timing.rst`, and release 1.0 are not started.
 
