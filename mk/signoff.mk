@@ -98,3 +98,14 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release runs: sign-off of all four configurations under the release bars
+# Each run gets its own folder, so that the sign-off runs of make signoff stay.
+.PHONY: release
+release:
+	signoff run signoff/sdu_bank.toml --release --out $(SIGNOFF_OUT)/sdu_bank_release -j 4
+	signoff run signoff/sdu_top.toml --release --out $(SIGNOFF_OUT)/sdu_top_release -j 8
+	signoff run signoff/sdu_bank_eco.toml --release -D frozen=$(ECO_BANK_FROZEN) -D eco=$(ECO_BANK_RESULTS) \
+		--out $(SIGNOFF_OUT)/sdu_bank_eco_release -j 4
+	signoff run signoff/sdu_top_eco.toml --release -D frozen=$(ECO_TOP_FROZEN) -D overcount=$(ECO_TOP_RESULTS) \
+		-D views=$(ECO_TOP_BANK_VIEWS) -D bank=$(ECO_TOP_BANK_RESULTS) --out $(SIGNOFF_OUT)/sdu_top_eco_release -j 8

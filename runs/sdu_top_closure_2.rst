@@ -85,28 +85,85 @@ A branch now keeps its first pad, and one built without pads is left as it
 is. The east partitions and the clock gates' branch were within 3 ps of their
 targets without pads in both ECOs.
 
+Slew on the global routes, second version
+-----------------------------------------
+
+In ECO variant eco4 the global routes showed one slew miss, and
+``repair_design`` on those estimates inside the incremental route stopped the
+ECO::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place5414/Y'
+    and net 'net5413' at grid (172425, 98895): found route to 1 pins, expected 2
+
+The ECO now sizes the driver of each miss on the global routes up to at least
+BUFx12f instead (eco5)::
+
+    eco: wire9558 sized from BUFx2_ASAP7_75t_L to BUFx12f_ASAP7_75t_L for slew or load on the global route
+
+Long-wire buffers on paths that miss
+------------------------------------
+
+With ``beat_q`` 60 ps late (eco5) the response port was still 712.8 ps
+outside against 705.6, and the path was the same cell for cell as before the
+ECO. Its three long-wire buffers drive 24 to 38 fF each:
+
+==============================  ======  ======  =======
+Stage                           Cap     Slew    Delay
+==============================  ======  ======  =======
+``place6195`` (BUFx3)           23.8    101.5   41.4
+``_25161_`` (NAND2x1), wire             51.0    113.0
+``wire7302`` (BUFx10)           37.8    54.8    153.9
+``_25164_`` (OA211x2), wire             36.4    179.1
+==============================  ======  ======  =======
+
+A resized buffer keeps its nets' extraction, so after the budgets are set the
+ECO sizes up, one step at a time, each buffer that drives more than 40 um on
+the worst path of every endpoint that misses, and keeps a step only where the
+endpoint's slack grows (ECO variant eco6)::
+
+    port_budgets: place6195 sized to BUFx12f_ASAP7_75t_R, u_apb.u_core.beat_q$_SDFF_PN0_/D from -41.3 to -18.8 ps
+    port_budgets: 18 long-wire buffers sized up on paths that miss
+
+On the clean run's routed top this took ``rsp_valid`` of ``u_bank0`` from
+712.8 to 645.1 ps outside, and every port is within its budget at SS (worst
+``u_bank0/rsp_data[6]`` at 673.8 ps) and at FF (worst hold side +1.1 ps).
+eco6 ran at four threads, and its detailed route left the 168 um net of the
+first slew miss at 0.3476 ns at sign-off, where eco5's read 0.3102 ns with
+the same BUFx12f in front of it: the global routes had read that net under
+the limit. The check on the global routes now keeps the ECO's 10% slew
+margin. With the long-wire buffers sized, ``beat_q`` needs less delay, and it
+is now asked for 30 ps (two pads, about 38 ps), so that it stays among the
+other flops: with 60 ps it was the latest flop of both levels and set the
+skew at 91.8 ps.
+
 Result on the clean run's routed top
 ------------------------------------
 
-=====================================  ====================  =================
-Figure                                 ECO at 480fd26        ECO eco3
-=====================================  ====================  =================
-Sign-off                               FAIL (slew, 1 net)    all pass (1)
-Setup, sign-off, SS                    +6.8 ps               +14.4 ps
-Hold, sign-off, worst                  +3.4 ps               +5.0 ps
-Flat hold at FF (func)                 -1.7 ps               +5.0 ps
-Skew across both levels, SS            105.4 ps              67.7 ps
-Skew across both levels, FF            70.2 ps               64.6 ps
-Insertion, SS                          471.1 ps              450.0 ps
-Port budgets over, SS                  3 of 868              1 of 868
-Port budgets under the hold side, FF   73 of 868             0 of 868
-Cells                                  22,152                22,571
-ECO hold buffers                       (2)                   429
-=====================================  ====================  =================
+=====================================  ==============  ==========  ==========
+Figure                                 ECO at 480fd26  eco3        eco5
+=====================================  ==============  ==========  ==========
+Sign-off                               FAIL (slew)     pass (1)    pass (1)
+Setup, sign-off, SS                    +6.8 ps         +14.4 ps    +14.9 ps
+Hold, sign-off, worst                  +3.4 ps         +5.0 ps     (2)
+Flat hold at FF (func)                 -1.7 ps         +5.0 ps     +1.2 ps
+Skew across both levels, SS            105.4 ps        67.7 ps     91.8 ps
+Skew across both levels, FF            70.2 ps         64.6 ps     65.0 ps
+Insertion, SS                          471.1 ps        450.0 ps    471.4 ps
+Port budgets over, SS                  3 of 868        1 of 868    1 of 868
+                                                                   (712.8 ps)
+Port budgets under the hold side, FF   73 of 868       0 of 868    0 of 868
+Cells                                  22,152          22,571      (2)
+ECO hold buffers                       (3)             429         161
+=====================================  ==============  ==========  ==========
 
-(1) Apart from the checks that a development run cannot pass: the stale
-pending row for the slew miss, and ``levels`` and ``record``, which need the
-partition's sign-off run in the same build.
-(2) 1,097 hold buffers in the routed top, flow and ECO together.
+(1) Apart from the checks that a development run cannot pass: ``levels`` and
+``record``, which need the partition's sign-off run in the same build, and in
+eco3 the stale pending row for the slew miss.
+(2) See the clean run in the README, whose ECO is eco5's.
+(3) 1,097 hold buffers in the routed top, flow and ECO together.
 
-The results of the next clean run follow in the README.
+In eco5 the latest flop at SS is ``beat_q`` itself (471.4 ps), so its 60 ps
+raise the skew across both levels from 67.7 to 91.8 ps. eco3 added 429 hold
+buffers where eco5 added 161, because its balance still read the east
+partitions' clock pins 22.6 ps early (above), so that every path launched
+there looked 22.6 ps shorter to its hold repair.

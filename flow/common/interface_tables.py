@@ -120,17 +120,21 @@ def pin_table(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--budgets", help="port budget table (CSV) of the flat check")
+    parser.add_argument("--budgets", action="append", default=[],
+                        help="port budget table (CSV) of the flat check, once for each corner")
     parser.add_argument("--budget-ps", type=float, default=705.6)
     parser.add_argument("--lef", help="partition abstract")
     args = parser.parse_args()
     if not args.budgets and not args.lef:
         parser.error("give --budgets, --lef or both")
     if args.budgets:
-        with open(args.budgets, newline="") as handle:
-            rows = list(csv.DictReader(handle))
-        if not rows:
-            sys.exit(f"interface_tables: {args.budgets} has no rows")
+        rows = []
+        for path in args.budgets:
+            with open(path, newline="") as handle:
+                found = list(csv.DictReader(handle))
+            if not found:
+                sys.exit(f"interface_tables: {path} has no rows")
+            rows.extend(found)
         print("\n".join(port_table(rows, args.budget_ps)))
     if args.lef:
         if args.budgets:

@@ -120,9 +120,15 @@ proc miss_drivers {} {
   return [dict keys $drivers]
 }
 
+# The global routes read slew at least 8% low: in eco6 a BUFx12f on the 168 um
+# net passed there and read 0.3476 ns at sign-off. The check therefore keeps
+# the ECO's slew margin, by a design limit under the cells' 320 ps, which is
+# lifted again after it.
 estimate_parasitics -global_routing
 report_eco "global route"
+set_max_transition [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 set misses [miss_drivers]
+set_max_transition 10000 [current_design]
 if {[llength $misses]} {
   set routed [placement_record]
   global_route -start_incremental
@@ -150,6 +156,9 @@ if {[llength $misses]} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_eco "after sizing"
+  set_max_transition [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  puts "eco: [llength [miss_drivers]] drivers still under the slew margin on the global route"
+  set_max_transition 10000 [current_design]
 }
 
 # Route them, then fill and connect the supplies again

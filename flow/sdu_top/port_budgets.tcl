@@ -174,3 +174,85 @@ foreach copy $budget_copies {
   }
 }
 puts "port_budgets: [dict get $budget_counts output] output and [dict get $budget_counts input] input arcs of [llength $budget_copies] copies set to their budgets"
+
+# Size up the long-wire buffers on paths that miss
+# A buffer keeps its nets' extraction when it is resized, so these moves are
+# timed exactly, while a buffer that a later repair adds is timed without its
+# wire. On the clean run's top the response path of u_bank0 kept its three
+# long-wire buffers through the ECO's repairs and stayed 7.2 ps over its
+# budget; BUFx16f on the 38 fF run down the column gap alone gained 10.7 ps.
+proc budget_net_span_um {net} {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  if {[llength $boxes] < 2} {
+    return 0.0
+  }
+  set xs [concat {*}[lmap box $boxes {list [$box xMin] [$box xMax]}]]
+  set ys [concat {*}[lmap box $boxes {list [$box yMin] [$box yMax]}]]
+  dbu_to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc budget_endpoint_slack {pin} {
+  sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+}
+
+set budget_drives {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set budget_block [ord::get_db_block]
+
+# Collect each missing endpoint's long-wire buffers first, because a new
+# search frees the paths of the last one
+set budget_candidates {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$budget_block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![string match BUFx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [budget_net_span_um $net] >= 40.0} {
+      lappend names [$inst getName]
+    }
+  }
+  lappend budget_candidates [get_full_name [$path_end pin]] $names
+}
+
+set budget_sized 0
+foreach {end_name names} $budget_candidates {
+  set end_pin [get_pins $end_name]
+  foreach name $names {
+    set inst [$budget_block findInst $name]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} {
+      continue
+    }
+    set best_master [$inst getMaster]
+    set best [budget_endpoint_slack $end_pin]
+    set start $best
+    if {$best >= 0} {
+      break
+    }
+    foreach stronger [lrange $budget_drives [expr {[lsearch $budget_drives $drive] + 1}] end] {
+      set master [[ord::get_db] findMaster ${stronger}_ASAP7_75t_$flavour]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $master
+      set slack [budget_endpoint_slack $end_pin]
+      if {$slack > $best + 0.5} {
+        set best $slack
+        set best_master $master
+      }
+    }
+    $inst swapMaster $best_master
+    if {$best > $start} {
+      incr budget_sized
+      puts [format "port_budgets: %s sized to %s, %s from %.1f to %.1f ps" $name \
+        [$best_master getName] $end_name $start $best]
+    }
+  }
+}
+puts "port_budgets: $budget_sized long-wire buffers sized up on paths that miss"

@@ -6,13 +6,14 @@
 # The APB core's response-valid register takes rsp_valid from all four
 # partitions through one OR tree that runs from the north margin down the
 # column gap to the south margin, about 400 um of wire for u_bank0. On the
-# clean run at 480fd26 that port read 778.0 ps against its 705.6 ps budget,
-# and after a budget-aware ECO still 758.3 ps. The register's own paths have
-# over 440 ps of setup slack, so its clock is delayed instead, by no more than
-# keeps the skew across both levels near 75 ps at SS (the register then
-# arrives about 455 ps, where the latest flop was at 450 ps).
+# clean run at 480fd26 that port read 778.0 ps against its 705.6 ps budget.
+# With its long-wire buffers sized up (port_budgets.tcl) and this register
+# 60 ps late it read 645.1 ps, but the register was then the latest flop of
+# both levels and the skew 91.8 ps at SS. Its own paths have over 440 ps of
+# setup slack, so it is clocked 30 ps late, which keeps it among the other
+# flops.
 set late_registers {
-  {u_apb.u_core.beat_q$_SDFF_PN0_} 60
+  {u_apb.u_core.beat_q$_SDFF_PN0_} 30
 }
 
 # Put pads in front of a register's clock pin until it is late enough
