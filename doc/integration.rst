@@ -106,7 +106,87 @@ holds:
 Each partition port has 705.6 ps outside the partition and 470.4 ps inside,
 60% and 40% of the period. The over-count ECO keeps the outline and all pins
 of the partition, so the abstract's geometry holds for both databases and only
-its timing views change.
+its timing views change. ``make handoff`` compares the two abstracts pin by
+pin and stops if they differ.
+
+The partition is 113.184 x 75.6 um. Its signal pins are on M5 on the two
+long edges, the configuration, response and fire ports on the north edge and
+the update ports, ``clk`` and ``rst_n`` on the south edge, in the partition's
+own orientation. The copies in the south row are mirrored about the x axis,
+so their north edge faces the die's south edge. Positions run from the
+partition's west edge.
+
+=====  =====  ===============  ====  =========  =======
+Edge   Layer  Port             Pins  From (um)  To (um)
+=====  =====  ===============  ====  =========  =======
+north  M5     ``cfg_valid``    1     2.364      2.364
+north  M5     ``cfg_op``       3     3.084      4.476
+north  M5     ``cfg_index``    9     5.196      10.908
+north  M5     ``cfg_data``     40    11.628     39.468
+north  M5     ``scan_in``      4     13.644     98.556
+north  M5     ``scan_out``     4     14.652     99.516
+north  M5     ``cfg_ready``    1     40.188     40.188
+north  M5     ``rsp_valid``    1     40.908     40.908
+north  M5     ``rsp_data``     40    41.628     69.420
+north  M5     ``scan_en``      1     70.140     70.140
+north  M5     ``fire_ready``   1     70.860     70.860
+north  M5     ``fire_valid``   1     71.580     71.580
+north  M5     ``fire_code``    2     72.300     73.020
+north  M5     ``fire_class``   2     73.740     74.412
+north  M5     ``fire_task``    10    75.132     81.564
+north  M5     ``fire_index``   9     82.284     87.996
+north  M5     ``fire_source``  32    88.716     110.844
+south  M5     ``upd_source``   32    4.380      29.292
+south  M5     ``upd_incr``     20    30.108     45.372
+south  M5     ``upd_index``    9     46.140     52.572
+south  M5     ``upd_valid``    1     53.388     53.388
+south  M5     ``upd_ready``    1     54.204     54.204
+south  M5     ``clk``          1     56.604     56.604
+south  M5     ``rst_n``        1     58.092     58.092
+grid   M6     ``VSS``          1
+grid   M6     ``VDD``          1
+=====  =====  ===============  ====  =========  =======
+
+The table is written by ``flow/common/interface_tables.py`` from the
+abstract.
+
+The port budgets as the partition meets them in place are below, from flat
+timing of both levels in the clean run at e87f6bd. For each port bus the
+setup side is the largest outside part over the four copies at SS and FF,
+and the hold side the smallest. A setup side above 705.6 ps or a hold side
+below 0 misses the budget. ``rsp_valid`` misses by 7.2 ps in that run, on
+``u_bank0``, whose response path to the APB core is the longest.
+
+===============  ====  ======  ===============  ==============
+Port             Bits  Dir     Setup side (ps)  Hold side (ps)
+===============  ====  ======  ===============  ==============
+``cfg_data``     33    input   645.7            95.8
+``cfg_index``    9     input   596.3            106.6
+``cfg_op``       3     input   546.7            108.4
+``cfg_valid``    1     input   468.5            41.9
+``fire_ready``   1     input   336.6            38.3
+``rst_n``        1     input   441.2            81.1
+``scan_in``      4     input   251.6
+``upd_incr``     20    input   396.2            28.6
+``upd_index``    9     input   380.4            32.4
+``upd_source``   32    input   459.1            20.1
+``upd_valid``    1     input   454.4            47.3
+``cfg_ready``    1     output  516.3            26.1
+``fire_class``   2     output  632.2            1.6
+``fire_code``    2     output  293.7            12.0
+``fire_index``   9     output  274.0            1.8
+``fire_source``  32    output  316.2            1.5
+``fire_task``    10    output  323.8            3.8
+``fire_valid``   1     output  291.7            44.3
+``rsp_data``     40    output  664.7            56.1
+``rsp_valid``    1     output  712.8            38.3
+``scan_out``     4     output  394.8
+``upd_ready``    1     output  525.7            48.0
+===============  ====  ======  ===============  ==============
+
+The table is written by ``flow/common/interface_tables.py`` from the port
+check's tables (``build/targets/port_budgets_SS.csv`` and ``_FF.csv``).
+
 
 Power
 -----

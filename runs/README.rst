@@ -251,3 +251,24 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,190
      - ``sdu_top_closure.rst``
+   * - sdu_top, ECO variants eco3 to eco7 on the clean run's routed top
+     - 6ef47a9 to b4e960b
+     - GDS, sign-off runs
+     - +14.9 (eco5)
+     - 0
+     - +1.2 flat (eco5)
+     - 0
+     - 0
+     - 3,202
+     - ``sdu_top_closure_2.rst``
+   * - All four configurations, clean make signoff (2 h 48 min)
+     - e87f6bd
+     - GDS, SIGNOFF PASS at sdu_bank (28), sdu_top (29), sdu_bank_eco (29), sdu_top_eco (30); own checks 31 of 33 steps, port budget of u_bank0/rsp_valid 712.8 ps against 705.6
+     - +41.1 / +14.9
+     - 0
+     - +9.1 / +2.8
+     - 0
+     - 0
+     - 3,331 / 3,202
+     - README
+

@@ -24,27 +24,44 @@ sdu_bank_eco,core_area_um2,7759.83
 sdu_bank_eco,die_area_um2,8556.71
 sdu_bank_eco,excepted_endpoints,0
 sdu_bank_eco,exceptions,2
-sdu_bank_eco,hold_slack_ns,0.009138
+sdu_bank_eco,hold_slack_ns,0.009137
 sdu_bank_eco,period_ns,1.176
-sdu_bank_eco,power_mw,32.0555
-sdu_bank_eco,setup_slack_ns,0.040671
+sdu_bank_eco,power_mw,32.0554
+sdu_bank_eco,setup_slack_ns,0.041142
 sdu_bank_eco,synth_cells,17372
 sdu_bank_eco,timed_endpoints,17514
-sdu_bank_eco,wire_length_um,146609
+sdu_bank_eco,wire_length_um,146622
 sdu_top,bench_cycles,21980
 sdu_top,bench_dispatch_rate_milli,1000
 sdu_top,bench_fire_latency_cycles,17
 sdu_top,bench_update_rate_milli,1000
-sdu_top,cell_area_um2,3189.58
+sdu_top,cell_area_um2,3201.77
 sdu_top,core_area_um2,66134.9
 sdu_top,die_area_um2,67303.6
 sdu_top,excepted_endpoints,424
 sdu_top,exceptions,12
-sdu_top,hold_slack_ns,0.003378
+sdu_top,hold_slack_ns,0.002816
 sdu_top,max_delays_ns,1.176
 sdu_top,period_ns,1.176
-sdu_top,power_mw,186.077
-sdu_top,setup_slack_ns,0.006781
+sdu_top,power_mw,186.09
+sdu_top,setup_slack_ns,0.014911
 sdu_top,synth_cells,15739
 sdu_top,timed_endpoints,19932
-sdu_top,wire_length_um,383453
+sdu_top,wire_length_um,383637
+sdu_top_eco,bench_cycles,21980
+sdu_top_eco,bench_dispatch_rate_milli,1000
+sdu_top_eco,bench_fire_latency_cycles,17
+sdu_top_eco,bench_update_rate_milli,1000
+sdu_top_eco,cell_area_um2,3201.77
+sdu_top_eco,core_area_um2,66134.9
+sdu_top_eco,die_area_um2,67303.6
+sdu_top_eco,excepted_endpoints,424
+sdu_top_eco,exceptions,12
+sdu_top_eco,hold_slack_ns,0.002816
+sdu_top_eco,max_delays_ns,1.176
+sdu_top_eco,period_ns,1.176
+sdu_top_eco,power_mw,186.095
+sdu_top_eco,setup_slack_ns,0.014911
+sdu_top_eco,synth_cells,15739
+sdu_top_eco,timed_endpoints,19932
+sdu_top_eco,wire_length_um,383637

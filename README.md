@@ -11,8 +11,8 @@ partition `sdu_bank`, which is hardened once and placed four times.
 
 ![sdu_top routed](runs/sdu_top_routed.png)
 
-The picture shows the routed top of the clean `make signoff` run (commit
-480fd26, after its timing ECO, drawn by `flow/sdu_top/layout_png.py`): the
+The picture shows the routed top of the clean `make signoff` run at commit
+e87f6bd, after its timing ECO, drawn by `flow/sdu_top/layout_png.py`: the
 four partitions in a 2 x 2 array around the horizontal spine, the crossbar
 strip along the west edge, and the fire-queue and descriptor SRAMs in facing
 pairs in the east region. The routed partition alone is in
@@ -20,51 +20,56 @@ pairs in the east region. The routed partition alone is in
 
 ## Status
 
-The design is not yet signed off: that needs one `make signoff` run from a
-clean checkout that passes at every level with every own check. In the last
-such run the partition gave SIGNOFF PASS, the top passed 28 of its 29 checks
-and failed one (slew on one net that its timing ECO routed again), and three
-own checks missed, as listed under Open. Each miss stands in `signoff/pending` under a key
-of its own with its figure. RTL freeze was declared at commit 2117335. Since
-then the top's update repeaters were reworked (review L1), because the
-partitions' port budgets could not be met with the old structure.
+All four configurations give SIGNOFF PASS in one `make signoff` run from a
+fresh clone on an empty `build/` (commit e87f6bd, wall time 2 h 48 min):
+the partition `sdu_bank`, the top `sdu_top`, and the late change's partition
+`sdu_bank_eco` and top `sdu_top_eco`. The design is not yet signed off,
+because one of the project's own checks misses in that run: the port budget
+of `u_bank0/rsp_valid` at SS, 712.8 ps outside the partition against 705.6
+(712.7 on the late change's databases). Every other own check passes at both
+levels, frozen and after the late change. The miss stands in
+`signoff/pending` as `port-budgets`. A third fix for it, sizing up the
+long-wire buffers of the failing path in the top's ECO, is committed after
+that run (b4e960b) and was measured only on a development ECO of the same
+routed top (see Open).
 
-The figures below come from the clean `make signoff` run at commit 480fd26
-(17 of 23 steps passed, 6 failed: the top's sign-off, flat timing, insertion
-and skew, the port budgets at SS and at FF, and the bad case of the insertion
-check, which stopped on an environment variable that only the real run set
-and is fixed since; wall time 3 h 43 min while other runs shared the
-machine), unless the last column names another run. The partition of that
-run is the frozen database of the late change.
+RTL freeze was declared at commit 2117335. Since then the top's update
+repeaters were reworked (review L1), because the partitions' port budgets
+could not be met with the old structure.
+
+The figures below come from the clean run at e87f6bd unless the last column
+names another run. Its frozen partition is the database of the late change.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +6.8 ps; flat across both levels: +6.8 ps (func), +488.0 ps (shift) | clean run, 480fd26 |
-| Hold | 0 ps | partition +9.1 ps at FF (at least 5 ps asked); top +3.4 ps, worst of every mode and corner; flat +16.9 ps at SS; -1.7 ps at FF in func on one input-port path, `dsp7_ready` to a dispatch port register (open) | clean run, 480fd26 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean run, 480fd26 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `electrical` fails on one net that the timing ECO routed again (`wire9228/A`, 0.3825 ns of slew at SS against 0.32) | clean run, 480fd26 |
-| Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 480fd26 |
-| Sustained dispatch | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 480fd26 |
-| Fire latency, empty queues | at most 19 cycles | 17 | `test=latency`, 480fd26 |
-| Clock insertion, corner pin to any sink, SS | at most 595 ps | 471.1 ps at SS, 304.5 ps at FF | clean run, 480fd26 |
-| Skew across both levels, SRAM pins included | at most 100 ps (about 90 asked) | 105.4 ps at SS (open), 70.2 ps at FF; 66.1 ps at SS and 61.1 ps at FF with the second clock balance | clean run, 480fd26; top run 13 ECO eco2, a0917ec |
-| Partition register skew | 35 ps share (derived again) | 33.8 ps | clean run, 480fd26 |
-| SLVT share | at most 28% | partition 18.1%, top 0.0%, chip 14.4% | clean run, 480fd26 |
-| Static IR drop, partition share | at most 0.5% | 0.34% | clean run, 480fd26 |
-| Static IR drop, top share | at most 2.5% | 1.21% | clean run, 480fd26 |
-| Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | clean run, 480fd26 |
-| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | 3 of 868 over at SS (worst `u_bank0/rsp_valid` 778.0 ps against 705.6), 73 under the hold side at FF (fire outputs of the east column, down to -18.0 ps) (open); `upd_ready` within budget | clean run, 480fd26 |
-| Partition cells | 21,000 estimate, 42,000 ceiling | 17,470 synthesized, 21,634 routed | clean run, 480fd26 |
-| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,152 routed | clean run, 480fd26 |
-| Partition starting utilization | 52% | 52.04% | clean run, 480fd26 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | clean run, 480fd26 |
-| Scan chains | every chain shifts | 4 chains of 1,038 flops in the partition; 21 at the top (16 through the partitions, 4 of 942, 1 of 89), all pass | clean run, 480fd26 |
-| Late change, partition level | SIGNOFF PASS | 28 checks pass; the goal of at most 80 rerouted nets misses with 81 (open); 0 cells added, moved or removed, equivalence on every register, setup +40.7 ps, hold +9.1 ps | `make eco-bank-signoff` on the clean run's database, 480fd26 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +14.9 ps; flat across both levels: +14.9 ps (func), +488.2 ps (shift) | clean run, e87f6bd |
+| Hold | 0 ps | partition +9.1 ps at FF (at least 5 ps asked); top +2.8 ps, worst of every mode and corner; flat +12.7 ps at SS, +1.2 ps at FF (func), +5.1 ps at FF (shift) | clean run, e87f6bd |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean run, e87f6bd |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels on the partition's run in the same build) | clean run, e87f6bd |
+| Late change, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks: 0 cells added, moved or removed, 64 nets rerouted (at most 80 planned), equivalence on every register, setup +41.1 ps, hold +9.1 ps | clean run, e87f6bd |
+| Late change, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks: the new partition views called for no repair (0 cells, 0 nets), setup +14.9 ps, hold +2.8 ps | clean run, e87f6bd |
+| Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 | `test=workload`, e87f6bd |
+| Sustained dispatch | 1,000 per 1,000 cycles | 1,000 | `test=workload`, e87f6bd |
+| Fire latency, empty queues | at most 19 cycles | 17 | `test=latency`, e87f6bd |
+| Clock insertion, corner pin to any sink, SS | at most 595 ps | 471.4 ps at SS, 299.1 ps at FF | clean run, e87f6bd |
+| Skew across both levels, SRAM pins included | at most 100 ps (about 90 asked) | 91.8 ps at SS, 65.0 ps at FF; the latest flop at SS is the APB core's `beat_q`, clocked 60 ps late for the response port (about 68 ps without it, ECO eco3) | clean run, e87f6bd |
+| Partition register skew | 35 ps share (derived again) | 33.8 ps | clean run, e87f6bd |
+| SLVT share | at most 28% | partition 18.1%, top 0.0%, chip 14.4% | clean run, e87f6bd |
+| Static IR drop, partition share | at most 0.5% | 0.34% | clean run, e87f6bd |
+| Static IR drop, top share | at most 2.5% | 1.21% | clean run, e87f6bd |
+| Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | clean run, e87f6bd |
+| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | 1 of 868 over at SS, `u_bank0/rsp_valid` 712.8 ps against 705.6 (open); at FF every port within, worst hold side +1.5 ps | clean run, e87f6bd |
+| Partition cells | 21,000 estimate, 42,000 ceiling | 17,470 synthesized, 21,634 routed | clean run, e87f6bd |
+| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,310 routed (1,004 hold buffers from the tree stage, 161 from the ECO) | clean run, e87f6bd |
+| Partition starting utilization | 52% | 52.04% | clean run, e87f6bd |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | clean run, e87f6bd |
+| Scan chains | every chain shifts | 4 chains of 1,038 flops in the partition; 21 at the top (16 through the partitions, 4 of 942, 1 of 89), all pass, frozen and after the late change | clean run, e87f6bd |
 
 Timing figures that involve an SRAM rest on the kit's typical-only SRAM
 views, derated by 10%, and are estimates in that sense. Sign-off's DRC runs
 on sampled windows (36 of 96 in the partition, 144 of 720 at the top, which
-draws every partition in full).
+draws every partition in full). Per-corner and per-mode figures of both
+levels, frozen and after the late change, are in `doc/timing.rst`.
 
 Outline at RTL freeze, held as a goal of the specification: the partition's
 core is 108.864 x 71.28 um at 52% starting utilization and its die 113.184 x
@@ -77,58 +82,36 @@ Closed: the specification, the interface and the review tables; the RTL of
 both levels; the Murphi models (`make model`) and the testbench; constraints
 of both levels in both modes; both levels from RTL to GDS with scan, clock
 trees, routing and their sign-off; the project's own target checks, each with
-a bad case; flat hold at FF (the input-port miss of run 11 is gone); the
-partition's hold margin (at least 5 ps at FF on its own); the update
-repeaters' port budgets; the late change's specification, review, models,
-patched bench, spare check and partition ECO.
+a bad case; skew across both levels (the second clock balance, with the
+branches' shared nets left untouched); flat hold at FF; the fire outputs'
+hold side at FF (the top's ECO now holds every partition arc to its budget,
+review L2); the top's slew after its ECO (review L4); the late change at both
+levels, with its partition ECO routing only its 64 touched nets; the hand-off
+views (`make handoff`), `doc/integration.rst` and `doc/timing.rst`.
 
 Open:
 
-- Skew across both levels: 105.4 ps at SS in the clean run (70.2 at FF). The
-  top's SRAMs were set 20 ps ahead at FF, about 50 ps at SS, and the dispatch
-  port registers sit about 40 ps past their branch's mean. The second clock
-  balance (SRAMs 35 ps ahead at SS, the east region on the partitions, the
-  margins at FF) measured 66.1 ps at SS and 61.1 ps at FF on top run 13, on
-  the flow's extraction; it is committed (a0917ec) but was not in the clean
-  run. `runs/sdu_top_closure.rst`.
-- Flat hold at FF: -1.7 ps from `dsp7_ready` to `u_dispatch.dsp_valid[7]`,
-  one of the late dispatch port registers. The second balance moves them
-  about 25 ps earlier.
-- Top sign-off: one net that the timing ECO routed again read 0.3825 ns of
-  slew at SS against 0.32 (`wire9228/A`), because the ECO timed the BUFx2 that
-  it had put in front of that 168 um net without wire. The ECO now judges
-  slew and load again on the global routes and sizes up the drivers of the
-  misses there (50168cd); on the clean run's routed top its variant eco3 left
-  no slew or load miss at sign-off, so the pending row went. A clean run on
-  the new ECO has not finished yet.
-- Port budgets: `rsp_valid` and `rsp_data` of `u_bank0` reach the APB core
-  in the east region through about 320 ps of long wires (up to 778.0 ps
-  against 705.6 at SS), and the fire outputs of the east column fall below
-  the hold side at FF (down to -18.0 ps), because the east region's long
-  branch, balanced at SS, arrives about 20 ps after the partitions' registers
-  at FF. The top's hold check counts the partition's internal clock to
-  output, so its repair does not see the budget. Planned: a hold requirement
-  on the top's side of each partition output in the ECO, and a register or
-  upper-layer routing on the response path.
-- Late change: the partition level missed its planned goal of at most 80
-  rerouted nets with 81, because the router rerouted neighbours of the 64
-  touched nets. The ECO now routes the touched nets in a session of its own
-  in which every other net is held as special wiring, and copies their new
-  wires back (`flow/sdu_bank/eco_route.tcl`); on the clean run's partition
-  sign-off then read 64 rerouted nets, 0 cells added, moved or removed, and
-  passed every other check, so the pending row went. A rule check over the
-  touched nets' extent stops the ECO on any marker between a touched net and
-  another; it was seen to fail on the first version's database (three M4
-  end-of-line markers against an untouched net), but no make target repeats
-  that bad case.
-- Hand-off views (`make handoff`), `doc/integration.rst` port table and
-  `doc/timing.rst`, and release 1.0 are not started.
+- Port budget of `u_bank0/rsp_valid` at SS: 712.8 ps against 705.6 in the
+  clean run. The port reaches the APB core's `beat_q` through an OR tree of
+  about 400 um (review L3). Three fixes were tried. The budget-aware ECO
+  (ECO eco3) left 758.3 ps, and clocking `beat_q` 60 ps late (the clean run)
+  712.8 ps. Sizing up the path's long-wire buffers in the ECO (ECO eco6,
+  committed in b4e960b) gave 645.1 ps, with every port within its budget at
+  SS and FF, on a development ECO of the same routed top; `beat_q` is now
+  asked for 30 ps, so that it no longer sets the skew. That commit has not
+  been through a clean run. `runs/sdu_top_closure_2.rst`.
+- The rule check that stops the partition ECO on a marker between a touched
+  net and another was seen to fail once, on the first version's database
+  (three M4 end-of-line markers), but no make target repeats that bad case.
+- Release 1.0 is not declared, because the port budget above misses.
 
 Known weaknesses: the partition's clock nets keep the default rule (double
 spacing on its trunk detoured the gated clocks at global route) and the
 top's use double spacing at minimum width; the scan flush runs at zero delay
-with both clocks in phase; the second clock balance has been timed on the
-flow's extraction only, not yet in a sign-off run.
+with both clocks in phase; flat hold at FF in func is +1.2 ps, the thinnest
+margin of the design; the top's ECO times the nets that its own repairs
+create without wire, so its slack after the repairs is optimistic on those
+nets and only sign-off's extraction is trusted.
 
 ## Tools
 
@@ -143,7 +126,7 @@ needs Debian's `rumur` package and a C compiler.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks, the floorplan check and the bad cases of the floorplan check and of the via fix, and `signoff --early` on both levels |
-| `make signoff` | Both levels from their sources to GDS, `signoff run` on each with `--record`, then the project's own checks and the bad case of each, then the late change's partition level, every step counted |
+| `make signoff` | Both levels from their sources to GDS, `signoff run` on each with `--record`, the project's own checks and the bad case of each, the late change at both levels with its own checks, and the hand-off views, every step counted and logged under `build/signoff_steps/`; independent chains run side by side |
 | `make bench` | Builds the testbench with Verilator and runs every run |
 | `make cases` | Writes the case files from the reference model |
 | `make four-state` | Icarus simulation in which no control output is unknown after reset |
@@ -158,6 +141,10 @@ needs Debian's `rumur` package and a C compiler.
 | `make eco-bench`, `eco-bench-frozen-fails`, `eco-model` | The patched testbench on the patched RTL, the new runs failing on the frozen RTL, the patched Murphi models |
 | `make eco-spares` | The frozen partition netlist against the spare cells and kept flops that the change needs |
 | `make eco-bank-synth`, `eco-bank`, `eco-bank-signoff` | The patched partition resynthesized, the metal-only ECO on the frozen routed partition, and its sign-off run |
+| `make eco-bank-views`, `eco-top`, `eco-top-signoff` | The late change's partition views (one session a corner) and the pin check of its abstract, the top's repair on them, and its sign-off run |
+| `make eco-checks` | Flat timing, insertion and skew, port budgets, scan flush, SLVT share and four-state simulation on the late change's databases |
+| `make handoff` | Collects the frozen and ECO GDS, netlists, SPEF and effective SDC of each level, mode and corner, the partition's Liberty views and both abstracts under `build/handoff/`, with a SHA-256 manifest |
+| `make release` | `signoff run --release` on all four configurations |
 
 Each check has a target with the suffix `-bad` (`scan-flush-bad` for the
 scan flush) that runs it on a bad input in `tests/cases/` and passes only if
