@@ -269,10 +269,13 @@ top's timing did not see what the project's own checks measure.
        about 400 um that runs from the north margin to the south margin, and
        took 758.3 ps outside the partition after the budget-aware ECO.
      - moderate
-     - The ECO clocks the core's ``beat_q`` register 60 ps later at SS; its own
-       paths have over 440 ps of slack (``flow/sdu_top/useful_skew.tcl``).
-     - ``make check-port-budgets`` and the skew check in the clean run
-       (README)
+     - The ECO sizes up the path's long-wire buffers, which keeps their
+       nets' extraction (``flow/sdu_top/port_budgets.tcl``), and clocks the
+       core's ``beat_q`` register about 38 ps later at SS; its own paths have
+       over 440 ps of slack (``flow/sdu_top/useful_skew.tcl``).
+     - ``make check-port-budgets``: 712.8 ps in the clean run at e87f6bd with
+       the late clock alone (miss), every port within its budget with both
+       fixes on the same routed top (ECO eco7, worst 679.9 ps)
    * - L4
      - A net whose pins change in an ECO session loses its extraction and is
        timed without wire. The top's ECO put a BUFx2 in front of a 168 um net

@@ -448,10 +448,10 @@ insertion and skew`_.
   by adding or removing BUFx2 pads ahead of each branch buffer. A branch
   keeps its first pad, because a change on the net that it shares with its
   siblings would drop that net's extraction in the ECO session.
-* The APB core's response-valid register (``beat_q``) is clocked about 60 ps
-  late at SS by three pads in front of its clock pin. Its input comes from
-  all four partitions through an OR tree of about 400 um, and its own paths
-  have over 440 ps of slack.
+* The APB core's response-valid register (``beat_q``) is clocked about 38 ps
+  late at SS by two pads in front of its clock pin. Its input comes from all
+  four partitions through an OR tree of about 400 um, and its own paths have
+  over 440 ps of slack.
 
 Resets
 ------
@@ -717,7 +717,11 @@ less than its 470.4 ps inside. The top's timing ECO therefore gives each
 partition arc the time that the budget allows, from the copy's mean register
 arrival (its clock pin plus the midpoint of the view's earliest and latest
 register), and its setup and hold repairs then meet the budgets themselves.
-The outside part is never negative, so the hold side of every port is 0 ps.
+Before those repairs it sizes up the buffers that drive more than 40 um on
+each path that misses, because a resized buffer keeps its nets' extraction
+and is timed exactly, while a buffer that a repair adds is timed without its
+wire. The outside part is never negative, so the hold side of every port is
+0 ps.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,9 +766,10 @@ OCV on branches that are not shared         15 ps     in the figures above
 Total                                       100 ps
 ==========================================  ========  =====================
 
-The east region's widest leaves are the share that is not yet met, so the
-skew across both levels is still measured over 100 ps at SS (see the
-README).
+Measured flat over every flop and SRAM pin of both levels, the total is
+91.8 ps at SS and 65.0 ps at FF in the clean run at e87f6bd, where the
+latest flop was the response-valid register at 60 ps late, and 73.1 and
+64.4 ps with it at 38 ps (ECO variant eco7 on the same routed top).
 
 IR split
 ~~~~~~~~
