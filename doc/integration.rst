@@ -151,36 +151,35 @@ The table is written by ``flow/common/interface_tables.py`` from the
 abstract.
 
 The port budgets as the partition meets them in place are below, from flat
-timing of both levels in the clean run at e87f6bd. For each port bus the
-setup side is the largest outside part over the four copies at SS and FF,
-and the hold side the smallest. A setup side above 705.6 ps or a hold side
-below 0 misses the budget. ``rsp_valid`` misses by 7.2 ps in that run, on
-``u_bank0``, whose response path to the APB core is the longest.
+timing of both levels in the ``make signoff`` run at commit 10cadda (Release
+1.0). For each port bus the setup side is the largest outside part over the
+four copies at SS and FF, and the hold side the smallest. A setup side above
+705.6 ps or a hold side below 0 would miss the budget, and none does.
 
 ===============  ====  ======  ===============  ==============
 Port             Bits  Dir     Setup side (ps)  Hold side (ps)
 ===============  ====  ======  ===============  ==============
-``cfg_data``     33    input   645.7            95.8
-``cfg_index``    9     input   596.3            106.6
-``cfg_op``       3     input   546.7            108.4
+``cfg_data``     33    input   651.5            95.1
+``cfg_index``    9     input   595.3            105.7
+``cfg_op``       3     input   547.9            108.3
 ``cfg_valid``    1     input   468.5            41.9
-``fire_ready``   1     input   336.6            38.3
-``rst_n``        1     input   441.2            81.1
-``scan_in``      4     input   251.6
-``upd_incr``     20    input   396.2            28.6
-``upd_index``    9     input   380.4            32.4
-``upd_source``   32    input   459.1            20.1
-``upd_valid``    1     input   454.4            47.3
-``cfg_ready``    1     output  516.3            26.1
-``fire_class``   2     output  632.2            1.6
-``fire_code``    2     output  293.7            12.0
-``fire_index``   9     output  274.0            1.8
-``fire_source``  32    output  316.2            1.5
-``fire_task``    10    output  323.8            3.8
-``fire_valid``   1     output  291.7            44.3
-``rsp_data``     40    output  664.7            56.1
-``rsp_valid``    1     output  712.8            38.3
-``scan_out``     4     output  394.8
+``fire_ready``   1     input   336.7            38.3
+``rst_n``        1     input   445.5            78.7
+``scan_in``      4     input   251.8
+``upd_incr``     20    input   396.4            28.6
+``upd_index``    9     input   380.6            32.5
+``upd_source``   32    input   459.4            20.1
+``upd_valid``    1     input   454.5            47.3
+``cfg_ready``    1     output  515.3            26.2
+``fire_class``   2     output  634.8            1.1
+``fire_code``    2     output  294.9            13.4
+``fire_index``   9     output  271.6            1.8
+``fire_source``  32    output  317.1            1.5
+``fire_task``    10    output  323.4            3.8
+``fire_valid``   1     output  291.7            44.4
+``rsp_data``     40    output  679.9            55.8
+``rsp_valid``    1     output  666.5            49.1
+``scan_out``     4     output  394.7
 ``upd_ready``    1     output  525.7            48.0
 ===============  ====  ======  ===============  ==============
 

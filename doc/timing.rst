@@ -21,10 +21,10 @@ slack only, so a negative figure there names the report instead of a total.
 Frozen database
 ---------------
 
-All figures in this section come from the clean ``make signoff`` run at
-commit e87f6bd. The partition and top rows are sign-off's worst slack of each
-mode and corner, and the flat rows are ``make top-flat-timing``. Both levels
-give SIGNOFF PASS.
+All figures in this document come from the ``make signoff`` run at commit
+10cadda (Release 1.0). The partition and top rows are sign-off's worst slack
+of each mode and corner, and the flat rows are ``make top-flat-timing``. Both
+levels give SIGNOFF PASS.
 
 ========  =====  ======  ==============  ==============  =============  =============
 Level     Mode   Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)
@@ -35,38 +35,38 @@ sdu_bank  func   FF      +196.5          0               +9.1           0
 sdu_bank  shift  SS      +3570.7         0               +20.9          0
 sdu_bank  shift  TT      +3674.1         0               +16.4          0
 sdu_bank  shift  FF      +3726.1         0               +9.1           0
-sdu_top   func   SS      +14.9           0               +16.9          0
-sdu_top   func   TT      +275.9          0               +13.3          0
-sdu_top   func   FF      +335.8          0               +2.8           0
-sdu_top   shift  SS      +490.1          0               +16.9          0
-sdu_top   shift  TT      +654.5          0               +12.6          0
-sdu_top   shift  FF      +750.3          0               +2.8           0
-flat      func   SS      +14.9           0.0             +12.7          0.0
-flat      func   FF      +330.2          0.0             +1.2           0.0
-flat      shift  SS      +488.2          0.0             +18.8          0.0
+sdu_top   func   SS      +13.8           0               +16.9          0
+sdu_top   func   TT      +275.9          0               +13.4          0
+sdu_top   func   FF      +333.1          0               +2.9           0
+sdu_top   shift  SS      +490.3          0               +16.9          0
+sdu_top   shift  TT      +657.3          0               +13.4          0
+sdu_top   shift  FF      +753.0          0               +2.9           0
+flat      func   SS      +13.8           0.0             +12.4          0.0
+flat      func   FF      +330.9          0.0             +0.4           0.0
+flat      shift  SS      +488.1          0.0             +18.7          0.0
 flat      shift  FF      +750.7          0.0             +5.1           0.0
 ========  =====  ======  ==============  ==============  =============  =============
 
 ======  ==============  =====  =========  =====
 Corner  Insertion (ps)  Limit  Skew (ps)  Limit
 ======  ==============  =====  =========  =====
-SS      471.4           595    91.8       100
-FF      299.1           595    65.0       100
+SS      452.7           595    73.1       100
+FF      298.5           595    64.4       100
 ======  ==============  =====  =========  =====
 
 Insertion and skew run from the corner pin to all 20,376 flops and 68 SRAM
-clock pins of both levels (``make top-clock-insertion``). At SS the latest
-flop is the APB core's ``beat_q``, which is clocked 60 ps late for its input
-from the response OR tree, and the earliest pin is a descriptor SRAM's.
+clock pins of both levels (``make top-clock-insertion``). The APB core's
+``beat_q`` is clocked about 38 ps late at SS for its input from the response
+OR tree, and stays within the other flops' spread.
 
 After the over-count change
 ---------------------------
 
 The late change keeps the frozen databases apart from the spare gates that
 it connects in the partition and the views that the top is timed with, so
-its figures differ from the frozen ones by less than 1 ps. All figures come from the same clean run at e87f6bd (``make eco-bank-signoff``,
-``make eco-top-signoff`` and ``make eco-checks``). Both levels give SIGNOFF
-PASS.
+its figures differ from the frozen ones by less than 1 ps. They come from the
+same run (``make eco-bank-signoff``, ``make eco-top-signoff`` and ``make
+eco-checks``). Both levels give SIGNOFF PASS.
 
 ============  =====  ======  ==============  ==============  =============  =============
 Level         Mode   Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)
@@ -77,27 +77,27 @@ sdu_bank_eco  func   FF      +196.5          0               +9.1           0
 sdu_bank_eco  shift  SS      +3570.7         0               +20.9          0
 sdu_bank_eco  shift  TT      +3674.0         0               +16.4          0
 sdu_bank_eco  shift  FF      +3726.1         0               +9.1           0
-sdu_top_eco   func   SS      +14.9           0               +16.9          0
-sdu_top_eco   func   TT      +275.9          0               +13.3          0
-sdu_top_eco   func   FF      +335.8          0               +2.8           0
-sdu_top_eco   shift  SS      +490.1          0               +16.9          0
-sdu_top_eco   shift  TT      +654.5          0               +12.6          0
-sdu_top_eco   shift  FF      +750.3          0               +2.8           0
-flat          func   SS      +14.9           0.0             +14.0          0.0
-flat          func   FF      +330.9          0.0             +0.4           0.0
+sdu_top_eco   func   SS      +13.8           0               +16.9          0
+sdu_top_eco   func   TT      +275.9          0               +13.4          0
+sdu_top_eco   func   FF      +333.1          0               +2.9           0
+sdu_top_eco   shift  SS      +490.3          0               +16.9          0
+sdu_top_eco   shift  TT      +657.3          0               +13.4          0
+sdu_top_eco   shift  FF      +753.0          0               +2.9           0
+flat          func   SS      +13.8           0.0             +11.7          0.0
+flat          func   FF      +330.1          0.0             +1.1           0.0
 flat          shift  SS      +488.2          0.0             +18.6          0.0
-flat          shift  FF      +751.0          0.0             +5.3           0.0
+flat          shift  FF      +750.9          0.0             +5.2           0.0
 ============  =====  ======  ==============  ==============  =============  =============
 
 ======  ==============  =====  =========  =====
 Corner  Insertion (ps)  Limit  Skew (ps)  Limit
 ======  ==============  =====  =========  =====
-SS      471.4           595    91.8       100
-FF      299.1           595    65.1       100
+SS      452.7           595    73.1       100
+FF      298.5           595    64.5       100
 ======  ==============  =====  =========  =====
 
-Flat hold at FF in func is the thinnest margin of the design, +1.2 ps frozen
-and +0.4 ps after the late change.
+Flat hold at FF in func is the thinnest margin of the design, +0.4 ps frozen
+and +1.1 ps after the late change.
 
 How to reproduce the figures
 ----------------------------

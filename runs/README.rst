@@ -271,4 +271,14 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,331 / 3,202
      - README
+   * - All four configurations, make signoff on the clean run's build (1 h 32 min), then make release
+     - 10cadda
+     - GDS, SIGNOFF PASS at all four, 33 of 33 steps, hand-off views; SIGNOFF PASS under the release bars at all four (Release 1.0)
+     - +41.1 / +13.8
+     - 0
+     - +9.1 / +2.9
+     - 0
+     - 0
+     - 3,331 / 3,204
+     - README
 

@@ -167,3 +167,8 @@ raise the skew across both levels from 67.7 to 91.8 ps. eco3 added 429 hold
 buffers where eco5 added 161, because its balance still read the east
 partitions' clock pins 22.6 ps early (above), so that every path launched
 there looked 22.6 ps shorter to its hold repair.
+
+``make signoff`` at 10cadda, on the build of the clean run at e87f6bd, redid
+the top's ECO (the same as eco7) and everything after it, and passed all 33
+steps; ``signoff run --release`` then passed on all four configurations
+(README, Release 1.0).

@@ -35,33 +35,33 @@ sdu_top,bench_cycles,21980
 sdu_top,bench_dispatch_rate_milli,1000
 sdu_top,bench_fire_latency_cycles,17
 sdu_top,bench_update_rate_milli,1000
-sdu_top,cell_area_um2,3201.77
+sdu_top,cell_area_um2,3203.84
 sdu_top,core_area_um2,66134.9
 sdu_top,die_area_um2,67303.6
 sdu_top,excepted_endpoints,424
 sdu_top,exceptions,12
-sdu_top,hold_slack_ns,0.002816
+sdu_top,hold_slack_ns,0.00286
 sdu_top,max_delays_ns,1.176
 sdu_top,period_ns,1.176
-sdu_top,power_mw,186.09
-sdu_top,setup_slack_ns,0.014911
+sdu_top,power_mw,186.088
+sdu_top,setup_slack_ns,0.013817
 sdu_top,synth_cells,15739
 sdu_top,timed_endpoints,19932
-sdu_top,wire_length_um,383637
+sdu_top,wire_length_um,383623
 sdu_top_eco,bench_cycles,21980
 sdu_top_eco,bench_dispatch_rate_milli,1000
 sdu_top_eco,bench_fire_latency_cycles,17
 sdu_top_eco,bench_update_rate_milli,1000
-sdu_top_eco,cell_area_um2,3201.77
+sdu_top_eco,cell_area_um2,3203.84
 sdu_top_eco,core_area_um2,66134.9
 sdu_top_eco,die_area_um2,67303.6
 sdu_top_eco,excepted_endpoints,424
 sdu_top_eco,exceptions,12
-sdu_top_eco,hold_slack_ns,0.002816
+sdu_top_eco,hold_slack_ns,0.00286
 sdu_top_eco,max_delays_ns,1.176
 sdu_top_eco,period_ns,1.176
-sdu_top_eco,power_mw,186.095
-sdu_top_eco,setup_slack_ns,0.014911
+sdu_top_eco,power_mw,186.093
+sdu_top_eco,setup_slack_ns,0.013817
 sdu_top_eco,synth_cells,15739
 sdu_top_eco,timed_endpoints,19932
-sdu_top_eco,wire_length_um,383637
+sdu_top_eco,wire_length_um,383623

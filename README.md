@@ -11,65 +11,73 @@ partition `sdu_bank`, which is hardened once and placed four times.
 
 ![sdu_top routed](runs/sdu_top_routed.png)
 
-The picture shows the routed top of the clean `make signoff` run at commit
-e87f6bd, after its timing ECO, drawn by `flow/sdu_top/layout_png.py`: the
-four partitions in a 2 x 2 array around the horizontal spine, the crossbar
-strip along the west edge, and the fire-queue and descriptor SRAMs in facing
-pairs in the east region. The routed partition alone is in
+The picture shows the routed top of the `make signoff` run at commit 10cadda
+(Release 1.0), after its timing ECO, drawn by `flow/sdu_top/layout_png.py`:
+the four partitions in a 2 x 2 array around the horizontal spine, the
+crossbar strip along the west edge, and the fire-queue and descriptor SRAMs
+in facing pairs in the east region. The routed partition alone is in
 `runs/sdu_bank_routed.png` (RUN-3).
 
 ## Status
 
-All four configurations give SIGNOFF PASS in one `make signoff` run from a
-fresh clone on an empty `build/` (commit e87f6bd, wall time 2 h 48 min):
-the partition `sdu_bank`, the top `sdu_top`, and the late change's partition
-`sdu_bank_eco` and top `sdu_top_eco`. The design is not yet signed off,
-because one of the project's own checks misses in that run: the port budget
-of `u_bank0/rsp_valid` at SS, 712.8 ps outside the partition against 705.6
-(712.7 on the late change's databases). Every other own check passes at both
-levels, frozen and after the late change. The miss stands in
-`signoff/pending` as `port-budgets`. A third fix for it, sizing up the
-long-wire buffers of the failing path in the top's ECO, is committed after
-that run (b4e960b) and was measured only on a development ECO of the same
-routed top (see Open).
+Release 1.0 is commit 10cadda. Its `make signoff` run passed all 33 steps:
+SIGNOFF PASS at the partition `sdu_bank`, the top `sdu_top`, and the late
+change's partition `sdu_bank_eco` and top `sdu_top_eco`, every own check of
+the targets at both levels, frozen and after the late change, the bad case of
+each check, and the hand-off views. `signoff run --release` then passed on all
+four configurations. The pending list is empty.
+
+That run was made in the checkout of the clean run below, brought up to
+10cadda, on its `build/`, so the stages whose inputs had not changed were not
+redone: the partition's flow and views, and the top's flow up to the routed
+database. It took 1 h 32 min. Every sign-off run, the partition's and the
+top's ECOs, the late change at both levels and every own check ran again. A
+`make signoff` of 10cadda from an empty `build/` has not been made. The one
+before it, from a fresh clone on an empty `build/` at e87f6bd (2 h 48 min),
+gave SIGNOFF PASS at all four configurations and missed one own check, the
+port budget of `u_bank0/rsp_valid` at SS (712.8 ps against 705.6). Commits
+from e87f6bd to 10cadda change only the top's timing ECO
+(`flow/sdu_top/eco.tcl`, `port_budgets.tcl`, `useful_skew.tcl`), make
+targets, documents and run records.
 
 RTL freeze was declared at commit 2117335. Since then the top's update
 repeaters were reworked (review L1), because the partitions' port budgets
 could not be met with the old structure.
 
-The figures below come from the clean run at e87f6bd unless the last column
-names another run. Its frozen partition is the database of the late change.
+The figures below come from the run at 10cadda unless the last column names
+another run. Its frozen partition is the database of the late change.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +14.9 ps; flat across both levels: +14.9 ps (func), +488.2 ps (shift) | clean run, e87f6bd |
-| Hold | 0 ps | partition +9.1 ps at FF (at least 5 ps asked); top +2.8 ps, worst of every mode and corner; flat +12.7 ps at SS, +1.2 ps at FF (func), +5.1 ps at FF (shift) | clean run, e87f6bd |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean run, e87f6bd |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels on the partition's run in the same build) | clean run, e87f6bd |
-| Late change, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks: 0 cells added, moved or removed, 64 nets rerouted (at most 80 planned), equivalence on every register, setup +41.1 ps, hold +9.1 ps | clean run, e87f6bd |
-| Late change, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks: the new partition views called for no repair (0 cells, 0 nets), setup +14.9 ps, hold +2.8 ps | clean run, e87f6bd |
-| Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 | `test=workload`, e87f6bd |
-| Sustained dispatch | 1,000 per 1,000 cycles | 1,000 | `test=workload`, e87f6bd |
-| Fire latency, empty queues | at most 19 cycles | 17 | `test=latency`, e87f6bd |
-| Clock insertion, corner pin to any sink, SS | at most 595 ps | 471.4 ps at SS, 299.1 ps at FF | clean run, e87f6bd |
-| Skew across both levels, SRAM pins included | at most 100 ps (about 90 asked) | 91.8 ps at SS, 65.0 ps at FF; the latest flop at SS is the APB core's `beat_q`, clocked 60 ps late for the response port (about 68 ps without it, ECO eco3) | clean run, e87f6bd |
-| Partition register skew | 35 ps share (derived again) | 33.8 ps | clean run, e87f6bd |
-| SLVT share | at most 28% | partition 18.1%, top 0.0%, chip 14.4% | clean run, e87f6bd |
-| Static IR drop, partition share | at most 0.5% | 0.34% | clean run, e87f6bd |
-| Static IR drop, top share | at most 2.5% | 1.21% | clean run, e87f6bd |
-| Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | clean run, e87f6bd |
-| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | 1 of 868 over at SS, `u_bank0/rsp_valid` 712.8 ps against 705.6 (open); at FF every port within, worst hold side +1.5 ps | clean run, e87f6bd |
-| Partition cells | 21,000 estimate, 42,000 ceiling | 17,470 synthesized, 21,634 routed | clean run, e87f6bd |
-| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,310 routed (1,004 hold buffers from the tree stage, 161 from the ECO) | clean run, e87f6bd |
-| Partition starting utilization | 52% | 52.04% | clean run, e87f6bd |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | clean run, e87f6bd |
-| Scan chains | every chain shifts | 4 chains of 1,038 flops in the partition; 21 at the top (16 through the partitions, 4 of 942, 1 of 89), all pass, frozen and after the late change | clean run, e87f6bd |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +13.8 ps; flat across both levels: +13.8 ps (func), +488.1 ps (shift) | 10cadda |
+| Hold | 0 ps | partition +9.1 ps at FF (at least 5 ps asked); top +2.9 ps, worst of every mode and corner; flat +12.4 ps at SS, +0.4 ps at FF (func), +5.1 ps at FF (shift) | 10cadda |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and under the release bars | 10cadda |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels on the partition's run in the same build), and under the release bars | 10cadda |
+| Late change, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and under the release bars: 0 cells added, moved or removed, 64 nets rerouted (at most 80 planned), equivalence on every register, setup +41.1 ps, hold +9.1 ps | 10cadda |
+| Late change, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under the release bars: the new partition views called for no repair (0 cells, 0 nets), setup +13.8 ps, hold +2.9 ps | 10cadda |
+| Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 10cadda |
+| Sustained dispatch | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 10cadda |
+| Fire latency, empty queues | at most 19 cycles | 17 | `test=latency`, 10cadda |
+| Clock insertion, corner pin to any sink, SS | at most 595 ps | 452.7 ps at SS, 298.5 ps at FF | 10cadda |
+| Skew across both levels, SRAM pins included | at most 100 ps (about 90 asked) | 73.1 ps at SS, 64.4 ps at FF (64.5 after the late change) | 10cadda |
+| Partition register skew | 35 ps share (derived again) | 33.8 ps | 10cadda |
+| SLVT share | at most 28% | partition 18.1%, top 0.0%, chip 14.4% | 10cadda |
+| Static IR drop, partition share | at most 0.5% | 0.34% | 10cadda |
+| Static IR drop, top share | at most 2.5% | 1.21% | 10cadda |
+| Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | 10cadda |
+| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | all 868 ports within at SS (worst `u_bank0/rsp_data[6]` 679.9 ps) and FF (worst hold side +1.1 ps), frozen and after the late change | 10cadda |
+| Partition cells | 21,000 estimate, 42,000 ceiling | 17,470 synthesized, 21,634 routed | 10cadda |
+| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,309 routed (1,004 hold buffers from the tree stage, 160 from the ECO) | 10cadda |
+| Partition starting utilization | 52% | 52.04% | 10cadda |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | 10cadda |
+| Scan chains | every chain shifts | 4 chains of 1,038 flops in the partition; 21 at the top (16 through the partitions, 4 of 942, 1 of 89), all pass, frozen and after the late change | 10cadda |
 
 Timing figures that involve an SRAM rest on the kit's typical-only SRAM
 views, derated by 10%, and are estimates in that sense. Sign-off's DRC runs
 on sampled windows (36 of 96 in the partition, 144 of 720 at the top, which
 draws every partition in full). Per-corner and per-mode figures of both
-levels, frozen and after the late change, are in `doc/timing.rst`.
+levels, frozen and after the late change, are in `doc/timing.rst`, and the
+port budgets by bus and the abstract's pins in `doc/integration.rst`.
 
 Outline at RTL freeze, held as a goal of the specification: the partition's
 core is 108.864 x 71.28 um at 52% starting utilization and its die 113.184 x
@@ -83,35 +91,48 @@ both levels; the Murphi models (`make model`) and the testbench; constraints
 of both levels in both modes; both levels from RTL to GDS with scan, clock
 trees, routing and their sign-off; the project's own target checks, each with
 a bad case; skew across both levels (the second clock balance, with the
-branches' shared nets left untouched); flat hold at FF; the fire outputs'
-hold side at FF (the top's ECO now holds every partition arc to its budget,
-review L2); the top's slew after its ECO (review L4); the late change at both
-levels, with its partition ECO routing only its 64 touched nets; the hand-off
-views (`make handoff`), `doc/integration.rst` and `doc/timing.rst`.
+branches' shared nets left untouched); flat hold at FF; the port budgets
+(the top's ECO holds every partition arc to its budget and sizes up the
+long-wire buffers of the paths that miss, reviews L2 and L3); the top's slew
+after its ECO (review L4); the late change at both levels, with its partition
+ECO routing only its 64 touched nets; the hand-off views (`make handoff`,
+52 files), `doc/integration.rst` and `doc/timing.rst`; Release 1.0.
 
 Open:
 
-- Port budget of `u_bank0/rsp_valid` at SS: 712.8 ps against 705.6 in the
-  clean run. The port reaches the APB core's `beat_q` through an OR tree of
-  about 400 um (review L3). Three fixes were tried. The budget-aware ECO
-  (ECO eco3) left 758.3 ps, and clocking `beat_q` 60 ps late (the clean run)
-  712.8 ps. Sizing up the path's long-wire buffers in the ECO (ECO eco6,
-  committed in b4e960b) gave 645.1 ps, with every port within its budget at
-  SS and FF, on a development ECO of the same routed top; `beat_q` is now
-  asked for 30 ps, so that it no longer sets the skew. That commit has not
-  been through a clean run. `runs/sdu_top_closure_2.rst`.
+- A `make signoff` of the release commit from an empty `build/` has not been
+  made (see above).
 - The rule check that stops the partition ECO on a marker between a touched
   net and another was seen to fail once, on the first version's database
   (three M4 end-of-line markers), but no make target repeats that bad case.
-- Release 1.0 is not declared, because the port budget above misses.
 
-Known weaknesses: the partition's clock nets keep the default rule (double
+Known weaknesses: flat hold at FF in func is +0.4 ps frozen and +1.1 ps after
+the late change, the thinnest margin of the design; the worst port hold side
+at FF is +1.1 ps; the partition's clock nets keep the default rule (double
 spacing on its trunk detoured the gated clocks at global route) and the
 top's use double spacing at minimum width; the scan flush runs at zero delay
-with both clocks in phase; flat hold at FF in func is +1.2 ps, the thinnest
-margin of the design; the top's ECO times the nets that its own repairs
-create without wire, so its slack after the repairs is optimistic on those
-nets and only sign-off's extraction is trusted.
+with both clocks in phase; the top's ECO times the nets that its own repairs
+create without wire, so its own slack after the repairs is optimistic on
+those nets and only sign-off's extraction is trusted.
+
+## Release 1.0
+
+Release 1.0 is commit 10cadda: the RTL of both levels at the RTL freeze
+(2117335) with the update repeaters of review L1, the frozen databases of
+both levels and the late change (over-count detection) taken as a metal-only
+ECO of the partition and a timing-only ECO of the top. `make signoff` builds
+both levels, the late change and the hand-off views, and `make release` runs
+sign-off under the release bars:
+
+| Configuration | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `sdu_bank` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `sdu_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `sdu_bank_eco` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `sdu_top_eco` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+The release runs were made on the databases of the run at 10cadda described
+above; the records are in `runs/README.rst` and `runs/signoff.csv`.
 
 ## Tools
 
