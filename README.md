@@ -117,7 +117,8 @@ those nets and only sign-off's extraction is trusted.
 
 ## Release 1.0
 
-Release 1.0 is commit 10cadda: the RTL of both levels at the RTL freeze
+Release 1.0 is the design and flow of commit 10cadda, whose run is recorded
+in the commits after it: the RTL of both levels at the RTL freeze
 (2117335) with the update repeaters of review L1, the frozen databases of
 both levels and the late change (over-count detection) taken as a metal-only
 ECO of the partition and a timing-only ECO of the top. `make signoff` builds
