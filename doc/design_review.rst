@@ -262,8 +262,9 @@ top's timing did not see what the project's own checks measure.
      - The top's timing ECO assigns each partition arc the time that its
        budget allows, from the copy's mean register arrival, so its setup and
        hold repairs meet the budgets (``flow/sdu_top/port_budgets.tcl``).
-     - ``make check-port-budgets``, ``check-port-budgets-ff``: every hold side
-       met on the clean run's top with ECO eco3 (worst +31.8 ps). Pass
+     - ``make check-port-budgets``, ``check-port-budgets-ff``: all 868 ports
+       within their budgets at SS and FF in the run at 10cadda (worst hold
+       side +1.1 ps), frozen and after the late change. Pass
    * - L3
      - ``rsp_valid`` of ``u_bank0`` reaches the APB core through an OR tree of
        about 400 um that runs from the north margin to the south margin, and
@@ -274,8 +275,8 @@ top's timing did not see what the project's own checks measure.
        core's ``beat_q`` register about 38 ps later at SS; its own paths have
        over 440 ps of slack (``flow/sdu_top/useful_skew.tcl``).
      - ``make check-port-budgets``: 712.8 ps in the clean run at e87f6bd with
-       the late clock alone (miss), every port within its budget with both
-       fixes on the same routed top (ECO eco7, worst 679.9 ps)
+       the late clock alone (miss); with both fixes every port within its
+       budget in the run at 10cadda (worst ``rsp_data[6]`` 679.9 ps). Pass
    * - L4
      - A net whose pins change in an ECO session loses its extraction and is
        timed without wire. The top's ECO put a BUFx2 in front of a 168 um net
@@ -286,8 +287,8 @@ top's timing did not see what the project's own checks measure.
      - The ECO judges slew and load again on global-route estimates of every
        net before detailed routing, and a clock branch keeps its first pad, so
        the nets that branches share are never changed.
-     - Sign-off's ``electrical`` check on the clean run's top with ECO eco3,
-       no miss. Pass
+     - Sign-off's ``electrical`` check on the top in the runs at e87f6bd and
+       10cadda, no miss. Pass
 
 Review of the late change
 -------------------------
