@@ -379,6 +379,15 @@ from the group beside the fire FIFO, which this change does not use. The
 spare scan flops are not used either. ``make eco-spares`` checks the frozen
 netlist for these cells (``eco/spare_needs.toml``).
 
+The touched nets are routed in an OpenROAD session of their own, in which
+every other signal net is held as special wiring. The router otherwise rips
+up and reroutes neighbours while it repairs violations, even fixed ones. The
+new wires are copied back into the ECO database, and the router's rule check
+then runs over the touched nets' extent. A marker between a touched net and
+any other object stops the ECO. ``make eco-bank-route-bad`` shifts the
+longest new wire by one M2 track and shows the ECO stopping on it (120
+markers).
+
 Memories
 --------
 

@@ -43,3 +43,27 @@ eco-bank:
 eco-bank-signoff: eco-bank-synth eco-cases eco-bank
 	signoff run signoff/sdu_bank_eco.toml -D frozen=$(ECO_BANK_FROZEN) -D eco=$(ECO_BANK_RESULTS) \
 		--out build/signoff/sdu_bank_eco -j 4 $(SIGNOFF_RECORD)
+
+# Show that the ECO stops when a new wire breaks a rule against a neighbour
+# A copy of the partition's flow folder appends the shift to the route
+# session, and the ECO runs in a work folder of its own.
+ECO_BANK_BAD := build/eco_bank_bad
+ECO_BANK_BAD_RESULTS = $(ECO_BANK_BAD)/work/results/asap7/sdu_bank/base
+
+.PHONY: eco-bank-route-bad
+eco-bank-route-bad:
+	@test -f $(ECO_BANK_FROZEN)/6_final.odb || { echo "eco-bank-route-bad: no $(ECO_BANK_FROZEN)/6_final.odb"; exit 1; }
+	rm -rf $(ECO_BANK_BAD)
+	mkdir -p $(ECO_BANK_BAD)/flow $(ECO_BANK_BAD_RESULTS)
+	cp flow/sdu_bank/* $(ECO_BANK_BAD)/flow/
+	cat tests/cases/eco_route_shift.tcl >> $(ECO_BANK_BAD)/flow/eco_route.tcl
+	cp $(ECO_BANK_FROZEN)/6_final.odb $(ECO_BANK_BAD_RESULTS)/6_eco_source.odb
+	cp $(ECO_BANK_FROZEN)/6_final.sdc $(ECO_BANK_BAD_RESULTS)/6_eco_source.sdc
+	@if $(ORFS_ECO_BANK) WORK_HOME=$(abspath $(ECO_BANK_BAD)/work) BANK_FLOW=$(abspath $(ECO_BANK_BAD)/flow) \
+		run RUN_SCRIPT=$(abspath flow/sdu_bank/eco.tcl) RUN_LOG_NAME_STEM=6_eco > $(ECO_BANK_BAD)/eco.log 2>&1; then \
+		tail -20 $(ECO_BANK_BAD)/eco.log; echo "eco-bank-route-bad: the ECO passed a shifted wire"; exit 1; fi
+	@grep -q '^eco_route_shift: .* shifted by' $(ECO_BANK_BAD)/eco.log && \
+		grep -q 'the new wires break rules against their neighbours' $(ECO_BANK_BAD)/eco.log || \
+		{ tail -20 $(ECO_BANK_BAD)/eco.log; echo "eco-bank-route-bad: the ECO failed for another reason"; exit 1; }
+	@grep -h '^eco.*rule markers\|^eco_route_shift' $(ECO_BANK_BAD)/eco.log
+	@echo "eco-bank-route-bad: the rule check stops the ECO on the shifted wire, as it must"

@@ -61,7 +61,7 @@ bank-signoff: bank-views
 SIGNOFF_FIRST := bank-views
 SIGNOFF_PARTITION := bank-signoff check-utilization scan-flush-bank four-state check-slvt-bad \
 	check-utilization-bad scan-flush-bad bank-check-floorplan-bad bank-via-widths-bad eco-lef-pins-bad \
-	eco-spares eco-spares-bad eco-bench eco-bench-frozen-fails eco-bank-signoff
+	eco-spares eco-spares-bad eco-bench eco-bench-frozen-fails eco-bank-signoff eco-bank-route-bad
 SIGNOFF_TOP := top-final top-eco
 SIGNOFF_TOP_CHECKS := top-signoff top-flat-timing top-clock-insertion top-channels check-slvt \
 	check-port-budgets check-port-budgets-ff scan-flush-top top-flat-timing-bad top-clock-insertion-bad \

@@ -102,9 +102,6 @@ Open:
 
 - A `make signoff` of the release commit from an empty `build/` has not been
   made (see above).
-- The rule check that stops the partition ECO on a marker between a touched
-  net and another was seen to fail once, on the first version's database
-  (three M4 end-of-line markers), but no make target repeats that bad case.
 
 Known weaknesses: flat hold at FF in func is +0.4 ps frozen and +1.1 ps after
 the late change, the thinnest margin of the design; the worst port hold side
@@ -162,7 +159,7 @@ needs Debian's `rumur` package and a C compiler.
 | `make eco-rtl`, `eco-lint` | Copies the sources to `build/eco/src`, applies the late change's patches in `eco/`, and lints the patched partition |
 | `make eco-bench`, `eco-bench-frozen-fails`, `eco-model` | The patched testbench on the patched RTL, the new runs failing on the frozen RTL, the patched Murphi models |
 | `make eco-spares` | The frozen partition netlist against the spare cells and kept flops that the change needs |
-| `make eco-bank-synth`, `eco-bank`, `eco-bank-signoff` | The patched partition resynthesized, the metal-only ECO on the frozen routed partition, and its sign-off run |
+| `make eco-bank-synth`, `eco-bank`, `eco-bank-signoff` | The patched partition resynthesized, the metal-only ECO on the frozen routed partition, and its sign-off run (`eco-bank-route-bad` shows the ECO's rule check stopping on a wire shifted onto its neighbours) |
 | `make eco-bank-views`, `eco-top`, `eco-top-signoff` | The late change's partition views (one session a corner) and the pin check of its abstract, the top's repair on them, and its sign-off run |
 | `make eco-checks` | Flat timing, insertion and skew, port budgets, scan flush, SLVT share and four-state simulation on the late change's databases |
 | `make handoff` | Collects the frozen and ECO GDS, netlists, SPEF and effective SDC of each level, mode and corner, the partition's Liberty views and both abstracts under `build/handoff/`, with a SHA-256 manifest |
