@@ -154,7 +154,9 @@ The port budgets as the partition meets them in place are below, from flat
 timing of both levels in the ``make signoff`` run at commit 10cadda (Release
 1.0). For each port bus the setup side is the largest outside part over the
 four copies at SS and FF, and the hold side the smallest. A setup side above
-705.6 ps or a hold side below 0 would miss the budget, and none does.
+705.6 ps or a hold side below 0 would miss the budget, and none does. The
+run from an empty ``build/`` at commit 0bceccf, with the same design and flow,
+gave the same figures.
 
 ===============  ====  ======  ===============  ==============
 Port             Bits  Dir     Setup side (ps)  Hold side (ps)

@@ -24,7 +24,10 @@ Frozen database
 All figures in this document come from the ``make signoff`` run at commit
 10cadda (Release 1.0). The partition and top rows are sign-off's worst slack
 of each mode and corner, and the flat rows are ``make top-flat-timing``. Both
-levels give SIGNOFF PASS.
+levels give SIGNOFF PASS. The ``make signoff`` run from a fresh clone on an
+empty ``build/`` at commit 0bceccf, whose design and flow files are those of
+10cadda, gave the same figures, since the flow repeats exactly at its fixed
+thread counts.
 
 ========  =====  ======  ==============  ==============  =============  =============
 Level     Mode   Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)

@@ -281,4 +281,13 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,331 / 3,204
      - README
-
+   * - All four configurations, make signoff from a fresh clone on an empty build (2 h 38 min), then make release
+     - 0bceccf
+     - GDS, SIGNOFF PASS at all four, 33 of 33 steps, hand-off views, every figure equal to the run at 10cadda; SIGNOFF PASS under the release bars at all four
+     - +41.1 / +13.8
+     - 0
+     - +9.1 / +2.9
+     - 0
+     - 0
+     - 3,331 / 3,204
+     - README

@@ -20,32 +20,34 @@ in facing pairs in the east region. The routed partition alone is in
 
 ## Status
 
-Release 1.0 is commit 10cadda. Its `make signoff` run passed all 33 steps:
-SIGNOFF PASS at the partition `sdu_bank`, the top `sdu_top`, and the late
-change's partition `sdu_bank_eco` and top `sdu_top_eco`, every own check of
-the targets at both levels, frozen and after the late change, the bad case of
-each check, and the hand-off views. `signoff run --release` then passed on all
-four configurations. The pending list is empty.
+Release 1.0 is the design and flow of commit 10cadda. `make signoff` from a
+fresh clone on an empty `build/`, at commit 0bceccf (the same design and flow
+files as 10cadda), passed all 33 steps in 2 h 38 min: SIGNOFF PASS at the
+partition `sdu_bank`, the top `sdu_top`, and the late change's partition
+`sdu_bank_eco` and top `sdu_top_eco`, every own check of the targets at both
+levels, frozen and after the late change, the bad case of each check, and the
+hand-off views. `signoff run --release` then passed on all four
+configurations on that run's databases. The pending list is empty.
 
-That run was made in the checkout of the clean run below, brought up to
-10cadda, on its `build/`, so the stages whose inputs had not changed were not
-redone: the partition's flow and views, and the top's flow up to the routed
-database. It took 1 h 32 min. Every sign-off run, the partition's and the
-top's ECOs, the late change at both levels and every own check ran again. A
-`make signoff` of 10cadda from an empty `build/` has not been made. The one
-before it, from a fresh clone on an empty `build/` at e87f6bd (2 h 48 min),
-gave SIGNOFF PASS at all four configurations and missed one own check, the
-port budget of `u_bank0/rsp_valid` at SS (712.8 ps against 705.6). Commits
-from e87f6bd to 10cadda change only the top's timing ECO
-(`flow/sdu_top/eco.tcl`, `port_budgets.tcl`, `useful_skew.tcl`), make
-targets, documents and run records.
+The clean run repeated the figures of the earlier `make signoff` at 10cadda
+(1 h 32 min, made on a build whose unchanged stages were kept) exactly: the
+same partition views, the same routed top netlist and DEF, and the same
+figures in `runs/signoff.csv` and in every own check's log. The flow is run
+at fixed thread counts (four for the partition, eight for the top), at which
+it repeats exactly.
+
+Since that run, `make eco-bank-route-bad` was added (commit 60a2d14), and
+`make signoff` runs it in the partition's chain as a 34th step. It was run on
+its own in the clean run's checkout, on that run's frozen partition, and
+stopped the ECO as it must (120 markers between the shifted wire and its
+neighbours).
 
 RTL freeze was declared at commit 2117335. Since then the top's update
 repeaters were reworked (review L1), because the partitions' port budgets
 could not be met with the old structure.
 
-The figures below come from the run at 10cadda unless the last column names
-another run. Its frozen partition is the database of the late change.
+The figures below come from the run at 10cadda, which the clean run at
+0bceccf repeated exactly, unless the last column names another run. Its frozen partition is the database of the late change.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -98,10 +100,8 @@ after its ECO (review L4); the late change at both levels, with its partition
 ECO routing only its 64 touched nets; the hand-off views (`make handoff`,
 52 files), `doc/integration.rst` and `doc/timing.rst`; Release 1.0.
 
-Open:
-
-- A `make signoff` of the release commit from an empty `build/` has not been
-  made (see above).
+Open: no target, own check or sign-off item. The weaknesses below pass
+their checks and are listed because a later change could break them.
 
 Known weaknesses: flat hold at FF in func is +0.4 ps frozen and +1.1 ps after
 the late change, the thinnest margin of the design; the worst port hold side
@@ -129,8 +129,9 @@ sign-off under the release bars:
 | `sdu_bank_eco` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `sdu_top_eco` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
-The release runs were made on the databases of the run at 10cadda described
-above; the records are in `runs/README.rst` and `runs/signoff.csv`.
+The release runs were made first on the databases of the run at 10cadda and
+then on those of the clean run at 0bceccf, with the same checks passing; the
+records are in `runs/README.rst` and `runs/signoff.csv`.
 
 ## Tools
 
