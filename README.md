@@ -47,7 +47,8 @@ repeaters were reworked (review L1), because the partitions' port budgets
 could not be met with the old structure.
 
 The figures below come from the run at 10cadda, which the clean run at
-0bceccf repeated exactly, unless the last column names another run. Its frozen partition is the database of the late change.
+0bceccf repeated exactly, unless the last column names another run. The
+frozen partition of that run is the database of the late change.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
