@@ -33,8 +33,18 @@ set_timing_derate -late 1.05 -net_delay
 
 # Widen the derate to 10% on the counter SRAMs because their Liberty has only
 # a typical view, which is used at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set typical_only [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Widen their setup and hold checks by 10% too, as the top does for its own
+# SRAMs. The released database was placed and routed without this derate, so
+# the flow mode leaves it out and make rebuilds that database exactly. Sign-off,
+# the timing views and the flat checks time with it.
+if {$sdc_mode ne "flow" || ([info exists ::timing_view] && $::timing_view)} {
+    set_timing_derate -early 1.10 -cell_check $typical_only
+    set_timing_derate -late 1.10 -cell_check $typical_only
+}
 
 # Scan enable
 # Hold scan_en low in the functional mode, because the scan path is then unused.

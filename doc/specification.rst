@@ -406,13 +406,17 @@ clock. In the two-port models a read and a write of one address in one cycle
 return X, so a test in which such a read reaches a result fails.
 
 The macro Liberty views are typical only, and timing applies them at all
-corners with a 10% derate, so the SRAM figures in this page are estimates.
-Each SRAM input has a hold time of 50 ps, 55 ps with the derate. Buffering
-that would cost five to six buffers on each input (see `SRAM hold`_), so the
-SRAM clock pins are clocked early instead, within the skew limit: 15 ps ahead
-of the mean register arrival at FF in the partition (about 30 ps at SS) and
-20 ps at the top. The clock-tree run of each level reports the hold buffers
-still added.
+corners with a 10% derate, so the SRAM figures in this page are estimates. The
+derate applies to the SRAMs' delays and to their setup and hold checks, at
+both levels and in flat timing. Each SRAM input has a hold time of 50 ps, 55
+ps with the derate. The partition's place-and-route stages ran without the
+derate on the counter SRAMs' checks, and its flow mode keeps it that way so
+that the released database is rebuilt exactly. Its sign-off, its timing views
+and the flat checks apply it (Release 1.1). Buffering that would cost five to
+six buffers on each input (see `SRAM hold`_), so the SRAM clock pins are
+clocked early instead, within the skew limit: 15 ps ahead of the mean register
+arrival at FF in the partition (about 30 ps at SS) and 20 ps at the top. The
+clock-tree run of each level reports the hold buffers still added.
 
 Clocks
 ------

@@ -94,3 +94,40 @@ check-port-budgets-bad:
 	$(TARGETS_PORT_BUDGETS) FLAT_EXTRA_SDC=tests/cases/port_late_update.tcl sta -no_init -exit tests/port_budgets.tcl \
 		2>&1 | tee $$log | grep --line-buffered -E '^(flat:|port case:|port budgets: FAIL|check:)'; \
 	status=$${PIPESTATUS[0]}; $(TARGETS_REJECTED)
+
+# Setup and hold at the SRAM inputs, in the partition alone and flat, at SS and
+# FF in both modes, four runs at a time
+SRAM_RUNS := bank/SS/func bank/SS/shift bank/FF/func bank/FF/shift flat/SS/func flat/SS/shift flat/FF/func flat/FF/shift
+SRAM_EXTRA_SDC ?=
+SRAM_LABEL ?= sram_inputs
+SRAM_INPUTS = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) \
+	SIGNOFF_SDC_HELPER=$(TARGETS_BUDGET_TCL) SRAM_EXTRA_SDC=$(SRAM_EXTRA_SDC)
+
+.PHONY: sram-inputs sram-inputs-1-0 sram-inputs-bad
+sram-inputs:
+	@mkdir -p $(TARGETS_BUILD)
+	@printf '%s\n' $(SRAM_RUNS) | xargs -P 4 -I{} sh -c 'set -- $$(echo {} | tr / " "); \
+		$(SRAM_INPUTS) SRAM_LEVEL=$$1 FLAT_CORNER=$$2 FLAT_MODE=$$3 sta -no_init -exit tests/sram_inputs.tcl \
+		> $(TARGETS_BUILD)/$(SRAM_LABEL)_$$1_$$2_$$3.log 2>&1; true'
+	@status=0; for run in $(SRAM_RUNS); do \
+		log=$(TARGETS_BUILD)/$(SRAM_LABEL)_$$(echo $$run | tr / _).log; \
+		grep -E '^sram: .* worst ' $$log; \
+		if ! grep -q '^check: ' $$log; then echo "check: FAIL sram inputs $$run, the tool stopped before its verdict"; status=1; \
+		elif ! grep -q '^check: PASS' $$log; then grep '^check: ' $$log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check: PASS sram inputs, $(words $(SRAM_RUNS)) runs"; \
+	else echo "check: FAIL sram inputs"; fi; exit $$status
+
+# The same under Release 1.0's partition constraint, for the record
+sram-inputs-1-0:
+	@$(MAKE) --no-print-directory sram-inputs SRAM_EXTRA_SDC=tests/cases/sram_checks_release_1_0.tcl \
+		SRAM_LABEL=sram_inputs_1_0
+
+# Show that the check fails when the counter SRAMs' hold time is 40% longer
+sram-inputs-bad:
+	@mkdir -p $(TARGETS_BUILD)
+	@name="sram inputs"; log=$(TARGETS_BUILD)/sram_inputs_bad.log; \
+	reason='^check: FAIL sram inputs, bank func FF'; \
+	$(SRAM_INPUTS) SRAM_EXTRA_SDC=tests/cases/sram_hold_late.tcl SRAM_LEVEL=bank FLAT_CORNER=FF FLAT_MODE=func \
+		sta -no_init -exit tests/sram_inputs.tcl 2>&1 | tee $$log | grep --line-buffered -E '^(sram|check):'; \
+	status=$${PIPESTATUS[0]}; $(TARGETS_REJECTED)

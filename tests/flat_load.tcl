@@ -72,10 +72,14 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# Widen the derate on the counter SRAMs, as the partition's SDC does,
-# because their Liberty is a typical view at every corner
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# Widen the derate on the counter SRAMs' delays and checks, as the
+# partition's SDC does, because the top's SDC names only its own SRAMs and the
+# counter SRAMs' Liberty is also a typical view at every corner
+set counter_srams [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $counter_srams
+set_timing_derate -late 1.10 -cell_delay $counter_srams
+set_timing_derate -early 1.10 -cell_check $counter_srams
+set_timing_derate -late 1.10 -cell_check $counter_srams
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   puts "flat: reading $::env(FLAT_EXTRA_SDC)"
   source [flat_need $::env(FLAT_EXTRA_SDC)]
