@@ -21,6 +21,33 @@ def table(header, rows):
     return lines
 
 
+def signoff_paths(label, report_path):
+    report = json.loads(Path(report_path).read_text())
+    items = report.get("checks", {}).get("slack", {}).get("items", [])
+    pattern = re.compile(r"^(-?[\d.e-]+) ns \(at least [^)]*\), (\S+) to (\S+)$")
+    worst = {}
+    for item in items:
+        kind, _, rest = item.get("name", "").partition("/")
+        mode, _, corner = rest.partition("/")
+        if kind not in ("setup", "hold") or mode not in MODES:
+            continue
+        match = pattern.match(item.get("text", ""))
+        if not match:
+            sys.exit(f"timing_summary: {report_path}: unread slack item {item.get('name')}: {item.get('text')}")
+        slack = 1000 * float(match.group(1))
+        key = (mode, kind)
+        if key not in worst or slack < worst[key][1]:
+            worst[key] = (corner, slack, match.group(2), match.group(3))
+    rows = []
+    for mode in MODES:
+        for kind in ("setup", "hold"):
+            if (mode, kind) not in worst:
+                sys.exit(f"timing_summary: {report_path} has no {kind} path in {mode}")
+            corner, slack, start, end = worst[(mode, kind)]
+            rows.append((label, mode, kind, corner, f"{slack:+.1f}", start, end))
+    return rows
+
+
 def signoff_rows(label, report_path):
     report = json.loads(Path(report_path).read_text())
     figures = report.get("figures", {})
@@ -63,6 +90,34 @@ def flat_rows(paths):
     return rows
 
 
+def flat_paths(paths):
+    slack_pattern = re.compile(r"^flat: (\w+) (\w+) (setup|hold) worst slack (-?[\d.]+) ps")
+    path_pattern = re.compile(r"^flat: (\w+) (\w+) (setup|hold) worst path (\S+) to (\S+)$")
+    slacks = {}
+    ends = {}
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = slack_pattern.match(line)
+            if match:
+                slacks[match.group(1, 2, 3)] = float(match.group(4))
+            match = path_pattern.match(line)
+            if match:
+                ends[match.group(1, 2, 3)] = match.group(4, 5)
+    rows = []
+    for mode in MODES:
+        for kind in ("setup", "hold"):
+            keys = [key for key in slacks if key[0] == mode and key[2] == kind]
+            if not keys:
+                continue
+            key = min(keys, key=lambda item: slacks[item])
+            if key not in ends:
+                sys.exit(f"timing_summary: no worst {kind} path for {mode} at {key[1]} in " + " ".join(paths))
+            rows.append(("flat", mode, kind, key[1], f"{slacks[key]:+.1f}", *ends[key]))
+    if not rows:
+        sys.exit("timing_summary: no flat worst path in " + " ".join(paths))
+    return rows
+
+
 def insertion_rows(paths):
     pattern = re.compile(r"^flat: (\w+) insertion ([\d.]+) ps against ([\d.]+) ps, skew ([\d.]+) ps against ([\d.]+) ps")
     rows = []
@@ -85,17 +140,24 @@ def main():
     parser.add_argument("--insertion", action="append", default=[], help="a clock insertion log")
     args = parser.parse_args()
     rows = []
+    worst_paths = []
     for item in args.signoff:
         label, _, path = item.partition("=")
         if not path:
             parser.error(f"--signoff wants LABEL=REPORT, not {item}")
         level_rows, _ = signoff_rows(label, path)
         rows.extend(level_rows)
+        worst_paths.extend(signoff_paths(label, path))
     if args.flat:
         rows.extend(flat_rows(args.flat))
+        worst_paths.extend(flat_paths(args.flat))
     if rows:
         print("\n".join(table(("Level", "Mode", "Corner", "Setup WNS (ps)", "Setup TNS (ps)",
                                 "Hold WNS (ps)", "Hold TNS (ps)"), rows)))
+    if worst_paths:
+        print()
+        print("\n".join(table(("Level", "Mode", "Check", "Corner", "Slack (ps)", "Startpoint", "Endpoint"),
+                               worst_paths)))
     if args.insertion:
         print()
         print("\n".join(insertion_rows(args.insertion)))
