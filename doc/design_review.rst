@@ -342,8 +342,15 @@ Over-count detection.
        see the log as it was before the cycle, so on a full log the pop
        removes the oldest entry and the fire is counted and dropped, because
        the log takes no write at 64 entries.
-     - Not yet covered by a test. ``test=ecc`` and ``test=overcount`` fill
-       the log and pop it only after the fires have settled
+     - Bench run ``test=ecc``, also under ``make eco-bench``. After a
+       reset of both domains it sweeps the pop in quarter cycles over the
+       cycles around the fires with the log empty, at 1 and 63 entries, and
+       full. On the full log the pop met the first of two fires in
+       consecutive cycles in 5 of 16 steps, seen at the ports as the second
+       fire kept, and the run fails if no step does. Passes. With 0 to 63
+       entries a meeting looks like one of the two orders at the ports, so
+       there the run checks each step's outcome but can't show which step met
+       the fire
    * - C4
      - ``presetn`` falls during an ``ERRLOG_POP``, after its request has
        crossed to ``clk`` and before ``pready``. Whether the entry was
@@ -353,9 +360,13 @@ Over-count detection.
        has taken completes, because its engine is cleared by ``rst_n``
        alone. It removes the entry and loads ``ERRLOG_SOURCE``, and only its
        read data is discarded. A pop not yet taken removes nothing.
-     - Not yet covered by a test. ``test=reset_traffic`` and
-       ``test=reset_sweep`` apply ``presetn`` only during counter commands
-       and ``CNT_INDEX`` accesses
+     - Bench run ``test=ecc``, also under ``make eco-bench``. In its last
+       section ``presetn`` falls at 34 points of a pop of a one-entry log,
+       and each cuts the access off. The core side had taken the pop at 27 of
+       them (entry removed, ``ERRLOG_SOURCE`` loaded) and not yet at 7
+       (nothing removed), and the reads of ``ERRLOG_LEVEL``,
+       ``ERRLOG_SOURCE`` and a second pop after each agree with that outcome.
+       The run fails unless both are seen. Passes
    * - C5
      - The claim that the fire FIFO needs no gate assumes that synthesis
        left the code-bit-1 logic of the kept flops intact around the tied

@@ -789,7 +789,331 @@ def ecc():
             case.emit("expect_max", refire_task[p], 2)
         case.wait_apb()
     case.rebase()
+
+    idle_eviction_repeated(case)
+    errlog_race(case)
+    errlog_pop_reset(case)
     return case
+
+
+def clean_start(case):
+    """Reset both domains with the APB idle, as a run starts."""
+    case.wait_apb()
+    case.reset(True, True, 60000, 60000)
+    case.cycles(8)
+    case.rebase()
+
+
+def idle_eviction_repeated(case, pairs=40):
+    """Uncorrectable word evicted while a repeated update port idles on that counter.
+
+    The update ports of partitions 1 and 3 pass a repeater at the top, whose idle output holds the
+    notification before the last one. Each miss here follows an update of the injected counter, so
+    the miss that evicts it leaves that index at the idle port while the word is on its way to the
+    SRAM. Only the next notification of the counter may give its error fire.
+    """
+    clean_start(case)
+    for p in (1, 3):
+        case.phase(f"uncorrectable word evicted while the update port of partition {p} idles on it")
+        target = g(p, 7)
+        misses = [g(p, 200 + k) for k in range(pairs)]
+        case.notify(p, target, 1, 0x68000000 | p << 16)
+        case.settle()
+        case.inject(target, 3, 40)
+        case.wait_apb()
+
+        # Follow one model per pair whose miss may have evicted the counter
+        outcomes = [case.model]
+        sources = []
+        for k, miss in enumerate(misses):
+            source = 0x68000000 | p << 16 | 1 << 12 | k
+            miss_source = 0x68000000 | p << 16 | 2 << 12 | k
+            sources.append(source)
+            case.emit("n", p, sm.notification(target, 1, source))
+            case.wait_ingress()
+            case.cycles(8)
+            case.emit("n", p, sm.notification(miss, 1, miss_source))
+            case.wait_ingress()
+            case.cycles(16)
+            for model in outcomes:
+                model.update(target, 1, source)
+                model.update(miss, 1, miss_source)
+            evicted = copy.deepcopy(outcomes[0])
+            evicted.evict_partition(p)
+            outcomes.append(evicted)
+
+        # Evict it for certain, then touch it once more
+        case.sweep([p], range(300, 340), incr=1)
+        for model in outcomes[1:]:
+            for k in range(40):
+                model.update(g(p, 300 + k), 1, 0x5EE00000 + (p << 16) + k)
+            model.evict_partition(p)
+        source = 0x68000000 | p << 16 | 1 << 12 | pairs
+        sources.append(source)
+        case.notify(p, target, 1, source)
+        for model in outcomes[1:]:
+            model.update(target, 1, source)
+        case.settle()
+
+        # Exactly one error fire, whichever miss evicted the counter
+        for addr in (sm.ERRLOG_LEVEL, sm.ERROR_COUNT):
+            assert len({model.apb_read(addr) for model in outcomes}) == 1
+            case.apb_read(addr)
+        assert len({(fire.code, fire.task, fire.index) for fire in (model.errlog[0] for model in outcomes)}) == 1
+        sources_seen = {model.errlog[0].source for model in outcomes}
+        assert sources_seen == set(sources[1:]) and max(sources_seen) - min(sources_seen) == pairs - 1
+        case.apb_read(sm.ERRLOG_POP)
+        case.apb_read_range(sm.ERRLOG_SOURCE, min(sources_seen), max(sources_seen))
+        assert len({model.counter_registers(target) for model in outcomes}) == 1
+        case.read_counter(target)
+        case.wait_apb()
+
+
+def corrupt_counters(case, counts, locals_):
+    """Give counts[p] counters of partition p an uncorrectable word, one inject per partition and round."""
+    made = {p: [] for p in range(4)}
+    while True:
+        partitions = [p for p in range(4) if len(made[p]) < counts.get(p, 0)]
+        if not partitions:
+            return made
+        for p in partitions:
+            index = g(p, next(locals_[p]))
+            case.inject(index, 3, 40)
+            made[p].append(index)
+        case.wait_apb()
+        case.sweep(partitions, range(300, 348))
+
+
+def log_errors(case, indices, sources):
+    """Touch counters with uncorrectable words one at a time, so that their fires enter the log in this order."""
+    for index, source in zip(indices, sources):
+        case.notify(index & 3, index, 1, source)
+        case.wait_ingress()
+        case.cycles(8)
+    case.cycles(24)
+
+
+def pop_outcomes(model, updates):
+    """The model after an ERRLOG_POP and updates whose error fires reach the log in consecutive cycles.
+
+    The pop comes before the first fire, in the cycle of one of them, or after the last. Each outcome
+    is (data that the pop returns, model).
+    """
+    count = len(updates)
+    outcomes = {}
+    for when, position in [("before", 0)] + [("with", k) for k in range(count)] + [("before", count)]:
+        after = copy.deepcopy(model)
+        pop = None
+        for k, (index, source) in enumerate(updates):
+            if k == position and when == "with":
+                (_, pop), _ = after.update_meeting_pop(index, 1, source)
+                continue
+            if k == position:
+                pop = after.apb_read(sm.ERRLOG_POP)[1]
+            after.update(index, 1, source)
+        if pop is None:
+            pop = after.apb_read(sm.ERRLOG_POP)[1]
+        outcomes[when, position] = (pop, after)
+    return outcomes
+
+
+def same_log(first, second):
+    return (first.errlog == second.errlog and first.errlog_source == second.errlog_source
+            and first.error_count == second.error_count)
+
+
+def outcome_reads(case, name, models, addrs, named):
+    """Read registers whose values can differ between outcome models.
+
+    The first read on which the models differ names the outcome that the unit took (rc), unless an
+    earlier read has named it (named), and each later one must give that same outcome (rk).
+    """
+    for addr in addrs:
+        values = [model.apb_read(addr)[1] for model in models]
+        if len(set(values)) == 1:
+            case.emit("r", addr, sm.read_mask(addr), 0, values[0])
+            continue
+        assert len(set(values)) == len(values)
+        case.emit("rk" if named else "rc", name, addr, sm.read_mask(addr), 0, *values)
+        named = True
+
+
+def race_pop(case, offset_ps, pop_line, updates):
+    """Start an ERRLOG_POP and send updates back to back on ingress 0, offset_ps after the pclk edge before it."""
+    case.wait_apb()
+    case.emit("sync_pclk")
+    pop_line()
+    case.delay_ps(offset_ps)
+    for index, source in updates:
+        case.emit("n", 0, sm.notification(index, 1, source))
+    case.wait_ingress()
+    case.cycles(30)
+
+
+def errlog_race(case, offsets=None, levels=(0, 1, 63, 64)):
+    """ERRLOG_POP and error fires that reach the error log in one cycle, at each fill level."""
+    clean_start(case)
+    if offsets is None:
+        offsets = [1176 + 294 * k for k in range(16)]
+    steps = len(offsets)
+    locals_ = {p: iter(range(300)) for p in range(4)}
+
+    # Race fires all come from partition 0 through ingress 0, so their timing is the same at every level
+    case.phase("uncorrectable counter words")
+    race_count = {0: steps, 1: steps, 63: steps, 64: 2 * steps}
+    fill_count = {0: 0, 1: 1, 63: 62, 64: 1 + steps}
+    races = sum(race_count[level] for level in levels)
+    fills = sum(fill_count[level] for level in levels)
+    made = corrupt_counters(case, {0: races, 1: (fills + 2) // 3, 2: (fills + 1) // 3, 3: fills // 3}, locals_)
+    race_counters = iter(made[0])
+    fill_counters = iter(made[1] + made[2] + made[3])
+    serial = iter(range(1, 1 << 16))
+
+    def fill(count):
+        case.wait_apb()
+        indices = [next(fill_counters) for _ in range(count)]
+        log_errors(case, indices, [0x7F000000 | next(serial) for _ in indices])
+
+    def next_race(tag):
+        return next(race_counters), tag << 24 | next(serial)
+
+    tags = {0: 0x70, 1: 0x71, 63: 0x72}
+
+    if 0 in levels:
+        # An empty log gives the pop 0 in the cycle of the fire, as before it
+        case.phase("pop and fire meet at an empty log")
+        for offset in offsets:
+            update = next_race(tags[0])
+            outcomes = pop_outcomes(case.model, [update])
+            meet_pop, meet = outcomes["with", 0]
+            before_pop, before = outcomes["before", 0]
+            after_pop, after = outcomes["before", 1]
+            assert meet_pop == before_pop and same_log(meet, before) and meet_pop != after_pop
+            race_pop(case, offset, lambda: case.emit("rc", "errlog_empty", sm.ERRLOG_POP, sm.read_mask(sm.ERRLOG_POP),
+                                                    0, meet_pop, after_pop), [update])
+            outcome_reads(case, "errlog_empty", [meet, after], (sm.ERRLOG_SOURCE, sm.ERRLOG_LEVEL, sm.ERRLOG_POP,
+                                                                sm.ERRLOG_SOURCE, sm.ERRLOG_LEVEL), True)
+            assert same_log(meet, after)
+            case.model = meet
+        case.wait_apb()
+        case.emit("expect_hits", "errlog_empty", 0, 1)
+        case.emit("expect_hits", "errlog_empty", 1, 1)
+
+    # With 1 to 63 entries every order gives the same log, so each read is exact
+    for level in (1, 63):
+        if level not in levels:
+            continue
+        case.phase(f"pop and fire meet at a log of {level} entries")
+        fill(level - len(case.model.errlog))
+        for offset in offsets:
+            update = next_race(tags[level])
+            outcomes = list(pop_outcomes(case.model, [update]).values())
+            pop, model = outcomes[0]
+            assert all(other_pop == pop and same_log(other, model) for other_pop, other in outcomes)
+            race_pop(case, offset, lambda: case.emit("r", sm.ERRLOG_POP, sm.read_mask(sm.ERRLOG_POP), 0, pop),
+                     [update])
+            case.model = model
+            case.apb_read(sm.ERRLOG_SOURCE)
+            case.apb_read(sm.ERRLOG_LEVEL)
+        case.apb_read(sm.ERROR_COUNT)
+
+    if 64 in levels:
+        # A second fire follows in the next cycle, so that the log shows which of the two it took. The
+        # first is dropped only when the pop meets it or comes later, and the second is stored only when
+        # the pop has made room before it, so only a pop in the cycle of the first fire keeps the second.
+        # A third fire then fills the log again, or is dropped when the log is still full.
+        case.phase("pop and fire meet at a full log")
+        fill(64 - len(case.model.errlog))
+        case.apb_read(sm.ERRLOG_LEVEL)
+        tails = {}
+        for offset in offsets:
+            updates = [next_race(0x7A), next_race(0x7B)]
+            outcomes = pop_outcomes(case.model, updates)
+            pop = outcomes["with", 0][0]
+            assert all(other_pop == pop for other_pop, _ in outcomes.values())
+            assert same_log(outcomes["with", 1][1], outcomes["before", 2][1])
+            race_pop(case, offset, lambda: case.emit("r", sm.ERRLOG_POP, sm.read_mask(sm.ERRLOG_POP), 0, pop),
+                     updates)
+            models = [outcomes[key][1] for key in (("with", 0), ("before", 0), ("before", 2))]
+            case.apb_read_any(sm.ERRLOG_LEVEL, [len(model.errlog) for model in models], error=0)
+            case.model = models[0]
+            case.wait_apb()
+            index, source = next(fill_counters), 0x7C000000 | next(serial)
+            case.notify(index & 3, index, 1, source)
+            for model in models[1:]:
+                model.update(index, 1, source)
+            case.wait_ingress()
+            case.cycles(30)
+            assert all(len(model.errlog) == 64 and model.error_count == case.model.error_count for model in models)
+            tails[case.model.errlog[-1].index] = [model.errlog[-1] for model in models]
+            case.apb_read(sm.ERRLOG_LEVEL)
+            case.apb_read(sm.ERRLOG_SOURCE)
+        case.apb_read(sm.ERROR_COUNT)
+
+        # Read the log out, each tail as one of its three outcomes
+        case.phase("full log read out")
+        last = case.model.errlog[-1]
+        while case.model.errlog:
+            head = case.model.errlog[0]
+            if head.index not in tails:
+                case.apb_read(sm.ERRLOG_POP)
+                case.apb_read(sm.ERRLOG_SOURCE)
+                continue
+            entries = [1 << 31 | fire.code << 21 | fire.task << 11 | fire.index for fire in tails[head.index]]
+            case.emit("rc", "errlog_full", sm.ERRLOG_POP, sm.read_mask(sm.ERRLOG_POP), 0, *entries)
+            case.emit("rk", "errlog_full", sm.ERRLOG_SOURCE, sm.read_mask(sm.ERRLOG_SOURCE), 0,
+                      *[fire.source for fire in tails[head.index]])
+            case.model.apb_read(sm.ERRLOG_POP)
+        case.apb_read(sm.ERRLOG_POP)
+        case.emit("rk", "errlog_full", sm.ERRLOG_SOURCE, sm.read_mask(sm.ERRLOG_SOURCE), 0,
+                  *[fire.source for fire in tails[last.index]])
+        case.apb_read(sm.ERRLOG_LEVEL)
+        case.apb_read(sm.ERROR_COUNT)
+        case.wait_apb()
+        for outcome in range(3):
+            case.emit("expect_hits", "errlog_full", outcome, 1)
+
+
+def errlog_pop_reset(case, offsets=None, abandoned=0):
+    """presetn during an ERRLOG_POP, before and after the core side has taken it.
+
+    abandoned is the number of accesses that presetn has cut off earlier in the run.
+    """
+    clean_start(case)
+    if offsets is None:
+        offsets = [5500 + 500 * k for k in range(19)] + [16500 + 2000 * k for k in range(15)]
+    locals_ = {p: iter(range(300)) for p in range(4)}
+
+    case.phase("uncorrectable counter words")
+    steps = len(offsets)
+    made = corrupt_counters(case, {p: (steps + 3 - p) // 4 for p in range(4)}, locals_)
+    errors = [made[p][k] for k in range(len(made[0])) for p in range(4) if k < len(made[p])]
+
+    # Every pop is cut off by presetn, so it either removed its entry and loaded ERRLOG_SOURCE or did nothing
+    for step, offset in enumerate(offsets):
+        case.phase(f"presetn {offset} ps after the pclk edge before an ERRLOG_POP of one entry")
+        case.wait_apb()
+        log_errors(case, errors[step:step + 1], [0x7D000000 | step])
+        case.apb_read(sm.ERRLOG_LEVEL)
+        case.wait_apb()
+        taken = copy.deepcopy(case.model)
+        pop = taken.apb_read(sm.ERRLOG_POP)[1]
+        case.emit("sync_pclk")
+        case.emit("r", sm.ERRLOG_POP, sm.read_mask(sm.ERRLOG_POP), 0, pop)
+        case.delay_ps(offset)
+        case.reset(False, True)
+        abandoned += 1
+        outcome_reads(case, "errlog_pop_reset", [taken, case.model], (sm.ERRLOG_LEVEL, sm.ERRLOG_SOURCE,
+                                                                     sm.ERRLOG_POP, sm.ERRLOG_SOURCE,
+                                                                     sm.ERRLOG_LEVEL), False)
+        assert same_log(taken, case.model)
+        case.wait_apb()
+        case.emit("expect_abandoned", abandoned)
+    for addr in (sm.ERROR_COUNT, sm.CNT_INDEX, sm.CNT_CONTROL):
+        case.apb_read(addr)
+    case.wait_apb()
+    case.emit("expect_hits", "errlog_pop_reset", 0, 1)
+    case.emit("expect_hits", "errlog_pop_reset", 1, 1)
 
 
 def backpressure():

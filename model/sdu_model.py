@@ -345,6 +345,20 @@ class SduModel:
         return (counter.count | counter.state << 20 | counter.rearm << 22,
                 counter.threshold | counter.task << 20 | counter.cls << 30)
 
+    # Error log meetings
+
+    def update_meeting_pop(self, index, incr, source):
+        """Apply an update whose error fire reaches the log in the cycle of an ERRLOG_POP.
+
+        Both see the log as it was before that cycle, so an empty log gives the pop 0 and a full
+        one drops the fire. Return the pop's (pslverr, data) and the fires.
+        """
+        if len(self.errlog) < ERRLOG_DEPTH:
+            pop = self.apb_read(ERRLOG_POP)
+            return pop, self.update(index, incr, source)
+        fires = self.update(index, incr, source)
+        return self.apb_read(ERRLOG_POP), fires
+
 
 def notification(index, incr, source):
     return (source & 0xFFFFFFFF) << 32 | (incr & COUNT_MAX) << 12 | (index & 0x7FF)

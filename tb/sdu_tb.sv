@@ -601,6 +601,7 @@ module sdu_tb;
                    item.kind == APB_WRITE ? "write" : "read", item.addr, item.kind == APB_WRITE ? item.data : prdata,
                    pslverr, start_time, item.line);
         apb_check(item, prdata, pslverr, start_time);
+        tally_outcome(item, prdata, pslverr);
         @(negedge pclk);
         psel = 1'b0;
         penable = 1'b0;
@@ -896,6 +897,54 @@ module sdu_tb;
     offered.delete();
   endtask
 
+  // Outcome reads
+  // A read on an "rc" line lists one value per outcome that the timing allows, and the index of the value
+  // that it returned is counted under its name. A read on an "rk" line must return the value of that same
+  // outcome, so the reads after a race are judged together.
+  string outcome_of_line [int];
+  string follow_of_line [int];
+  int outcome_seen [string];
+  int outcome_hits [string];
+
+  task automatic tally_outcome(apb_item_t item, logic [31:0] data, logic error);
+    string name;
+    int seen;
+    if (error || $isunknown(data & item.mask))
+      return;
+    if (follow_of_line.exists(item.line)) begin
+      name = follow_of_line[item.line];
+      if (!outcome_seen.exists(name) || outcome_seen[name] >= item.value_count)
+        fail($sformatf("APB read of %h (case line %0d): no outcome of %s that it lists has been read", item.addr,
+                       item.line, name));
+      else if (((data ^ item.values[outcome_seen[name]]) & item.mask) != 0)
+        fail($sformatf("APB read of %h (case line %0d): %h, expected %h for outcome %0d of %s", item.addr,
+                       item.line, data, item.values[outcome_seen[name]], outcome_seen[name], name));
+    end
+    if (!outcome_of_line.exists(item.line))
+      return;
+    name = outcome_of_line[item.line];
+    seen = -1;
+    for (int k = item.value_count - 1; k >= 0; k--)
+      if (((data ^ item.values[k]) & item.mask) == 0)
+        seen = k;
+    if (seen < 0)
+      return;
+    outcome_seen[name] = seen;
+    name = $sformatf("%s %0d", name, seen);
+    outcome_hits[name] = outcome_hits.exists(name) ? outcome_hits[name] + 1 : 1;
+  endtask
+
+  task automatic expect_hits(string name, int outcome, int least);
+    string key;
+    int hits;
+    key = $sformatf("%s %0d", name, outcome);
+    hits = outcome_hits.exists(key) ? outcome_hits[key] : 0;
+    $display("cycle %0d: outcome %0d of %s seen %0d times", cycle, outcome, name, hits);
+    if (hits < least)
+      fail($sformatf("case line %0d: outcome %0d of %s seen %0d times, at least %0d expected", line_number, outcome,
+                     name, hits, least));
+  endtask
+
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     $display("cycles %0d, notifications %0d, APB accesses %0d (%0d with pslverr, %0d abandoned), descriptors %0d (%0d port choices judged)",
@@ -984,6 +1033,13 @@ module sdu_tb;
         push_apb(APB_READ);
       end else if (command == "rr") begin
         push_apb(APB_READ, 1'b1);
+      end else if (command == "rc" || command == "rk") begin
+        if (command == "rc")
+          outcome_of_line[line_number] = tokens[1];
+        else
+          follow_of_line[line_number] = tokens[1];
+        tokens.delete(1);
+        push_apb(APB_READ);
       end else if (command == "table") begin
         push_table();
       end else if (command == "wait_apb") begin
@@ -991,6 +1047,12 @@ module sdu_tb;
       end else if (command == "expect_apb_busy") begin
         if (apb_busy != (number(1) != 0))
           fail($sformatf("case line %0d: an APB access is %s under way", line_number, apb_busy ? "still" : "no longer"));
+      end else if (command == "expect_abandoned") begin
+        if (apb_aborted != number(1))
+          fail($sformatf("case line %0d: %0d APB accesses abandoned by presetn, expected %0d", line_number, apb_aborted,
+                         number(1)));
+      end else if (command == "expect_hits") begin
+        expect_hits(tokens[1], number(2), number(3));
       end else if (command == "expect_total") begin
         expect_total(number(1), number(2));
       end else if (command == "expect_task") begin
