@@ -318,11 +318,16 @@ Over-count detection.
      - The interface's section Over-count detection states once that an
        uncorrectable word overrides every rule in it, and a table at its end
        gives the outcome of each of these cases with two bits in error.
-     - Bench run ``test=overcount`` (``make eco-bench``), which updates fired
+     - Bench run ``test=overcount`` (``make eco-bench``). It updates fired
        counters whose words hold two bits in error and expects code 1, no
-       over-count and every field zero. Passes. The other rows of the table
-       (a counter poisoned by an over-count, increment 0, a counter
-       operation, ports that meet) are not yet covered by a test
+       over-count and every field zero. After a core reset, its last phases
+       cover the other rows of the table with updates of increment 0 to 6 to
+       counters poisoned by an over-count, increments of 0 to fired counters,
+       an arm, a disarm, a read and an inject of fired and of over-counted
+       counters, and three ports that meet on each of two fired and two
+       over-counted counters. It passes, and it fails on the frozen RTL with
+       643 errors (``make eco-bench-frozen-fails``), 38 of them after the
+       reset
    * - C2
      - The Read row for a poisoned counter promises its count and settings,
        but a counter poisoned by an uncorrectable word reads all zero.

@@ -607,7 +607,7 @@ checked against the fire that the order of admission gives. The runs
 ``rule_overcount_full_state`` and ``rule_overcount_poisons`` each drop one
 rule of the detection and find a counterexample, as they must. The testbench
 run ``test=overcount`` passes on the patched RTL (``make eco-bench``) and
-fails on the frozen RTL with 605 errors (``make eco-bench-frozen-fails``).
+fails on the frozen RTL with 643 errors (``make eco-bench-frozen-fails``).
 
 Targets
 -------

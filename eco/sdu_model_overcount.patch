@@ -18,7 +18,7 @@
  CLASS_ERROR = 3
  
  OP_ARM, OP_DISARM, OP_READ, OP_INJECT = 1, 2, 3, 4
-@@ -126,6 +126,60 @@
+@@ -126,6 +126,61 @@
      task: int
      index: int
      source: int
@@ -33,6 +33,7 @@
 +    starts: frozenset
 +    lanes: dict = field(default_factory=dict)
 +    overcount: Fire = None
++    uncorrectable: Fire = None
 +
 +
 +class OrderError(Exception):
@@ -79,7 +80,7 @@
  
  
  class SduModel:
-@@ -152,21 +206,45 @@
+@@ -152,21 +207,49 @@
          self.pending_inject = {}
          self.refires = []
          self.fires = []
@@ -107,6 +108,10 @@
 +        if not self._touch(index, source, fires):
 +            self._join(index, port, incr, source)
 +            fires += self._merge(index, incr, source, settle)
++        elif index not in self.windows:
++            self._join(index, port, incr, source)
++            self.windows[index].uncorrectable = fires[-1]
++            fires[-1].sources = (source,)
 +        if port is None:
 +            self._close(index)
 +        return fires
@@ -128,7 +133,7 @@
          if counter.state in (IDLE, FIRED):
              counter.count = min(counter.count + incr, COUNT_MAX)
              return fires
-@@ -187,6 +265,73 @@
+@@ -187,6 +270,78 @@
              counter.state = FIRED
          return fires
  
@@ -145,6 +150,11 @@
 +                            state=counter.state)
 +            starts = self.alternatives.get(index, {(counter.state, counter.count, 0)})
 +            window = self.windows[index] = Window(start, starts)
++
++        # The first update of each port may be the one that read the uncorrectable word
++        uncorrectable = window.uncorrectable
++        if uncorrectable and port not in window.lanes:
++            uncorrectable.sources = tuple(sorted(set(uncorrectable.sources) | {source}))
 +        window.lanes.setdefault(port, []).append((incr, source))
 +
 +    def _close(self, index):
@@ -202,7 +212,7 @@
      def settle_refires(self):
          """Run the queued re-fires, each an update of increment 0 with its fire's source."""
          fires = []
-@@ -200,6 +345,7 @@
+@@ -200,6 +355,7 @@
          self.fires.append(fire)
          if fire.cls == CLASS_ERROR:
              self.error_count = min(self.error_count + 1, ERROR_COUNT_MAX)
@@ -210,7 +220,7 @@
              if len(self.errlog) < ERRLOG_DEPTH:
                  self.errlog.append(fire)
          else:
-@@ -219,6 +365,7 @@
+@@ -219,6 +375,7 @@
          if status != "double":
              return False
          counter.clear(POISONED)
@@ -218,7 +228,7 @@
          self._fire(Fire(CODE_ECC, CLASS_ERROR, 0, index, source), fires)
          return True
  
-@@ -245,6 +392,7 @@
+@@ -245,6 +402,7 @@
          """Run a CNT_COMMAND; return pslverr."""
          counter = self.counters[index]
          fires = []
@@ -226,7 +236,7 @@
          if op == OP_ARM:
              threshold = self.config & COUNT_MAX
              cls = self.config >> 30 & 3
-@@ -258,15 +406,21 @@
+@@ -258,15 +416,21 @@
              counter.cls = cls
              counter.rearm = self.control & 1
              counter.state = ARMED
@@ -248,7 +258,7 @@
              self.settings_reg = counter.threshold | counter.task << 20 | counter.cls << 30
              return 0
          if op == OP_INJECT:
-@@ -322,8 +476,12 @@
+@@ -322,8 +486,12 @@
          if addr == ERRLOG_POP:
              if not self.errlog:
                  return 0, 0
@@ -261,7 +271,7 @@
              return 0, 1 << 31 | fire.code << 21 | fire.task << 11 | fire.index
          if addr == ERRLOG_SOURCE:
              return 0, self.errlog_source
-@@ -335,6 +493,21 @@
+@@ -335,6 +503,21 @@
  
      # Views for the expected results
  
@@ -283,7 +293,7 @@
      def counter_registers(self, index):
          """CNT_COUNT and CNT_SETTINGS that a read command of this counter gives."""
          counter = self.counters[index]
-@@ -402,6 +575,87 @@
+@@ -402,6 +585,104 @@
      assert fires[0].cls == CLASS_ERROR and model.counters[6].state == POISONED
      assert model.apb_read(ERRLOG_POP)[1] == 1 << 31 | 1 << 21 | 6
      assert model.apb_read(ERRLOG_SOURCE)[1] == 0xABCD
@@ -368,6 +378,23 @@
 +        raise AssertionError("a log read that the order decides went unnoticed")
 +    except OrderError:
 +        pass
++
++    # Ports meet on a fired counter whose word has two bits in error: one code-1 fire, from the first of any port
++    model = SduModel()
++    model.apb_write(CNT_INDEX, 46)
++    model.apb_write(CNT_CONFIG, 2 | 36 << 20)
++    model.apb_write(CNT_COMMAND, OP_ARM)
++    model.update(46, 2, 30, port=0)
++    model.barrier()
++    model.apb_write(CNT_CONTROL, 4 << 8 | 1 << 14 | 9 << 16 | 1 << 22)
++    model.apb_write(CNT_COMMAND, OP_INJECT)
++    model.evict_partition(2)
++    for port, incr, source in ((1, 0, 31), (1, 3, 32), (2, 5, 33), (3, 1, 34)):
++        model.update(46, incr, source, port=port)
++    model.barrier()
++    assert model.error_count == 1 and model.counters[46].data() == POISONED << 53
++    assert model.apb_read(ERRLOG_POP)[1] == 1 << 31 | 1 << 21 | 46
++    assert model.read_choices(ERRLOG_SOURCE) == [31, 33, 34]
      print("sdu_model self-test passed")
  
  
