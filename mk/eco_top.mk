@@ -100,10 +100,12 @@ eco-top-signoff: eco-cases eco-top
 		--out $(ECO_TOP_SIGNOFF_OUT) -j 8 $(SIGNOFF_RECORD)
 
 # The project's own checks on the late change's databases of both levels
-# Flat timing, insertion and skew, port budgets, SRAM inputs, scan flush, SLVT
-# share and the four-state simulation, each on the ECO netlists and sign-off
-# runs, with their logs under build/eco_top.
-ECO_CHECKS := flat-timing clock-insertion port-budgets port-budgets-ff sram-inputs scan-flush slvt four-state
+# Flat timing, insertion and skew, port budgets, SRAM inputs, the worst path
+# of each path class, scan flush, SLVT share and the four-state simulation,
+# each on the ECO netlists and sign-off runs, with their logs under
+# build/eco_top.
+ECO_CHECKS := flat-timing clock-insertion port-budgets port-budgets-ff sram-inputs timing-paths scan-flush slvt \
+	four-state
 ECO_CHECK_FLAT = TOP_SIGNOFF_OUT=$(ECO_TOP_SIGNOFF_OUT) BANK_SIGNOFF_OUT=build/signoff/sdu_bank_eco \
 	TOP_BUILD=$(ECO_TOP_CHECKS) FLAT_TOP=$(ECO_TOP_SIGNOFF_OUT) FLAT_BANK=build/signoff/sdu_bank_eco \
 	TARGETS_BUILD=$(ECO_TOP_CHECKS)/targets
@@ -117,6 +119,8 @@ eco-checks:
 		port-budgets) command="$(MAKE) --no-print-directory check-port-budgets $(ECO_CHECK_FLAT)";; \
 		port-budgets-ff) command="$(MAKE) --no-print-directory check-port-budgets-ff $(ECO_CHECK_FLAT)";; \
 		sram-inputs) command="$(MAKE) --no-print-directory sram-inputs $(ECO_CHECK_FLAT)";; \
+		timing-paths) command="$(MAKE) --no-print-directory timing-paths $(ECO_CHECK_FLAT) \
+			PATHS_VIEWS=$(ECO_TOP_BANK_VIEWS)";; \
 		scan-flush) command="$(MAKE) --no-print-directory scan-flush-top SCAN_BUILD=$(ECO_TOP_CHECKS)/scan \
 			SCAN_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v SCAN_BANK_NETLIST=$(ECO_TOP_BANK_RESULTS)/6_final.v";; \
 		slvt) command="$(MAKE) --no-print-directory check-slvt TARGETS_BUILD=$(ECO_TOP_CHECKS)/targets \

@@ -65,7 +65,8 @@ SIGNOFF_PARTITION := bank-signoff check-utilization scan-flush-bank four-state c
 SIGNOFF_TOP := top-final top-eco
 SIGNOFF_TOP_CHECKS := top-signoff top-flat-timing top-clock-insertion top-channels check-slvt \
 	check-port-budgets check-port-budgets-ff scan-flush-top top-flat-timing-bad top-clock-insertion-bad \
-	top-channels-bad check-port-budgets-bad sram-inputs sram-inputs-1-0 sram-inputs-bad
+	top-channels-bad check-port-budgets-bad sram-inputs sram-inputs-1-0 sram-inputs-bad timing-paths \
+	timing-paths-bad
 SIGNOFF_ECO_TOP := eco-top-signoff eco-checks
 SIGNOFF_LAST := handoff
 SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PARTITION) $(SIGNOFF_TOP) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_ECO_TOP) \

@@ -131,3 +131,35 @@ sram-inputs-bad:
 	$(SRAM_INPUTS) SRAM_EXTRA_SDC=tests/cases/sram_hold_late.tcl SRAM_LEVEL=bank FLAT_CORNER=FF FLAT_MODE=func \
 		sta -no_init -exit tests/sram_inputs.tcl 2>&1 | tee $$log | grep --line-buffered -E '^(sram|check):'; \
 	status=$${PIPESTATUS[0]}; $(TARGETS_REJECTED)
+
+# Worst path of each path class, setup at SS and hold at FF, in the partition
+# alone, the top alone and flat, three runs at a time
+PATHS_RUNS := bank/SS bank/FF top/SS top/FF flat/SS flat/FF
+PATHS_VIEWS ?= build/sdu_bank/views
+PATHS_EXTRA_SDC ?=
+TIMING_PATHS = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) PATHS_VIEWS=$(PATHS_VIEWS) \
+	SIGNOFF_SDC_HELPER=$(TARGETS_BUDGET_TCL) PATHS_EXTRA_SDC=$(PATHS_EXTRA_SDC)
+
+.PHONY: timing-paths timing-paths-bad
+timing-paths:
+	@mkdir -p $(TARGETS_BUILD)
+	@printf '%s\n' $(PATHS_RUNS) | xargs -P 3 -I{} sh -c 'set -- $$(echo {} | tr / " "); \
+		$(TIMING_PATHS) PATHS_LEVEL=$$1 FLAT_CORNER=$$2 FLAT_MODE=func sta -no_init -exit tests/timing_paths.tcl \
+		> $(TARGETS_BUILD)/timing_paths_$$1_$$2.log 2>&1; true'
+	@status=0; for run in $(PATHS_RUNS); do \
+		log=$(TARGETS_BUILD)/timing_paths_$$(echo $$run | tr / _).log; \
+		grep -E '^paths: \S+ func ' $$log; \
+		if ! grep -q '^check: ' $$log; then echo "check: FAIL timing paths $$run, the tool stopped before its verdict"; status=1; \
+		elif ! grep -q '^check: PASS' $$log; then grep '^check: ' $$log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check: PASS timing paths, $(words $(PATHS_RUNS)) runs"; \
+	else echo "check: FAIL timing paths"; fi; exit $$status
+
+# Show that the check fails when the setup uncertainty is a whole period
+timing-paths-bad:
+	@mkdir -p $(TARGETS_BUILD)
+	@name="timing paths"; log=$(TARGETS_BUILD)/timing_paths_bad.log; \
+	reason='^check: FAIL timing paths, bank func SS setup'; \
+	$(TIMING_PATHS) PATHS_EXTRA_SDC=tests/cases/flat_uncertainty_period.tcl PATHS_LEVEL=bank FLAT_CORNER=SS FLAT_MODE=func \
+		sta -no_init -exit tests/timing_paths.tcl 2>&1 | tee $$log | grep --line-buffered -E '^(paths|check):'; \
+	status=$${PIPESTATUS[0]}; $(TARGETS_REJECTED)

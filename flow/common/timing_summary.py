@@ -118,6 +118,82 @@ def flat_paths(paths):
     return rows
 
 
+CLASSES = {
+    "reg_to_reg": "register to register",
+    "in_to_reg": "input to register",
+    "reg_to_out": "register to output",
+    "in_to_out": "input to output",
+    "into_sram": "into an SRAM",
+    "out_of_sram": "out of an SRAM",
+    "into_partition": "into a partition",
+    "out_of_partition": "out of a partition",
+    "merge_loop": "merge loop",
+    "merge_to_fire": "merge to fire FIFO",
+}
+
+
+def number(text):
+    value = float(text)
+    return f"{value + 0.0:.1f}" if abs(value) >= 0.05 else "0.0"
+
+
+def class_paths(items):
+    """Worst path of each class from the logs of tests/timing_paths.tcl"""
+    found = re.compile(r"^paths: (\w+) (\w+) (\w+) (setup|hold) (\w+) slack ([-+]?[\d.]+) ps from (\S+) to (\S+); "
+                       r"start ([-+]?[\d.]+) ps, cell ([-+]?[\d.]+) ps, wire ([-+]?[\d.]+) ps, skew (none|[-+][\d.]+ ps), "
+                       r"check ([-+]?[\d.]+) ps$")
+    empty = re.compile(r"^paths: (\w+) (\w+) (\w+) (setup|hold) (\w+) none$")
+    rows = []
+    merge = []
+    for item in items:
+        label, _, path = item.partition("=")
+        if not path:
+            sys.exit(f"timing_summary: --paths wants LABEL=LOG, not {item}")
+        lines = Path(path).read_text().splitlines()
+        if not any(line.startswith("check: PASS timing paths") for line in lines):
+            sys.exit(f"timing_summary: {path} has no passing verdict")
+        count = 0
+        for line in lines:
+            if not line.startswith("paths: ") or " func " not in line:
+                continue
+            match = found.match(line)
+            if match:
+                _, mode, corner, kind, name, slack, start, end, begin, cell, wire, skew, check = match.groups()
+                if name not in CLASSES:
+                    sys.exit(f"timing_summary: {path}: unknown class {name}")
+                skew = "-" if skew == "none" else skew.removesuffix(" ps")
+                rows.append((label, f"{kind} {corner}", CLASSES[name], f"{float(slack):+.1f}", start, end,
+                             number(begin), number(cell), number(wire), skew, number(check)))
+                if name == "merge_loop":
+                    merge.append((label, corner, float(slack)))
+                count += 1
+                continue
+            match = empty.match(line)
+            if match:
+                if match.group(5) not in CLASSES:
+                    sys.exit(f"timing_summary: {path}: unknown class {match.group(5)}")
+                rows.append((label, f"{match.group(4)} {match.group(3)}", CLASSES[match.group(5)], "none",
+                             "-", "-", "-", "-", "-", "-", "-"))
+                count += 1
+                continue
+            if re.match(r"^paths: \w+ func \w+ (setup|hold) ", line):
+                sys.exit(f"timing_summary: {path}: unread line: {line}")
+        if not count:
+            sys.exit(f"timing_summary: no path class in {path}")
+    return rows, merge
+
+
+def merge_rows(merge, reserve):
+    rows = []
+    for label, corner, slack in merge:
+        if corner != "SS":
+            continue
+        rows.append((label, f"{slack:+.1f}", f"{reserve:.0f}", "held" if slack >= reserve else "not held"))
+    if not rows:
+        sys.exit("timing_summary: no merge loop at SS in the path logs")
+    return table(("Level", "Merge loop setup slack at SS (ps)", "Reserve (ps)", "Reserve"), rows)
+
+
 def insertion_rows(paths):
     pattern = re.compile(r"^flat: (\w+) insertion ([\d.]+) ps against ([\d.]+) ps, skew ([\d.]+) ps against ([\d.]+) ps")
     rows = []
@@ -138,6 +214,10 @@ def main():
                         help="a sign-off report.json and the label of its level")
     parser.add_argument("--flat", action="append", default=[], help="a flat timing log")
     parser.add_argument("--insertion", action="append", default=[], help="a clock insertion log")
+    parser.add_argument("--paths", action="append", default=[], metavar="LABEL=LOG",
+                        help="a log of tests/timing_paths.tcl and the label of its level")
+    parser.add_argument("--merge-reserve", type=float, default=50.0,
+                        help="setup slack that the merge loop keeps at SS, in ps")
     args = parser.parse_args()
     rows = []
     worst_paths = []
@@ -161,6 +241,14 @@ def main():
     if args.insertion:
         print()
         print("\n".join(insertion_rows(args.insertion)))
+    if args.paths:
+        class_rows, merge = class_paths(args.paths)
+        print()
+        print("\n".join(table(("Level", "Check", "Class", "Slack (ps)", "Startpoint", "Endpoint", "Start (ps)",
+                                "Cell (ps)", "Wire (ps)", "Skew (ps)", "Check (ps)"), class_rows)))
+        if merge:
+            print()
+            print("\n".join(merge_rows(merge, args.merge_reserve)))
 
 
 if __name__ == "__main__":
