@@ -82,7 +82,9 @@ First review
        on a short netlist. ``make eco-bank`` then makes the change on the
        frozen routed database with those spares alone (0 cells added, moved
        or removed), and ``make eco-bank-signoff`` signs it off (see the
-       README for the run)
+       README for the run). ``make timing-paths`` measures the merge loop's
+       setup slack at SS, +415.6 ps frozen and +416.1 ps after the change,
+       against the 50 ps reserve
    * - R7
      - With a registered ready on the sending side, a cluster takes a task and
        the sender presents it again one cycle later, or advances on a stale
@@ -165,7 +167,11 @@ First review
        signed-off partition. Top run 11: 1,099 after the tree and global
        route (all BUFx2 but one BUFx8) and 349 more in its timing ECO, with
        the SRAM branch built by hand (``runs/sdu_top_route_2.rst``). Top
-       hold buffers are not yet split by SRAM input
+       hold buffers are not yet split by SRAM input. With the counter SRAMs'
+       checks derated in the partition as at the top (Release 1.1), ``make
+       sram-inputs`` gives the worst SRAM input hold at FF: +4.1 ps in the
+       partition and flat at the counter SRAMs, +2.9 ps at the descriptor
+       SRAMs
 
 Second review
 -------------
@@ -383,5 +389,12 @@ Over-count detection.
        change now states that the ECO moves those two pins to the over-count
        flag through one BUFx2 of the group beside the merge logic, so the
        change takes 30 gates of that group and none beside the fire FIFO.
-     - Document only. No run checks the moved pins until the ECO database
-       is built and signed off
+     - ``make eco-bank`` finds the tied net behind the eight kept slot flops,
+       stops unless each takes code bit 1 inverted from it and the port flop
+       reads it within three gates, and moves its two sinks
+       (``u_fire_output/_1680_/A`` and ``_1686_/B2``) to the over-count flag
+       through the spare ``BUFx2`` ``u_coalesce_merge_spare_buf_11``. Sign-off's
+       ``equiv`` check of ``sdu_bank_eco`` then proves every register's next
+       state (4,151), every output (99) and every macro input (584) equal to
+       the patched RTL's netlist. Both pass in the clean ``make signoff`` run
+       of Release 1.1

@@ -156,7 +156,10 @@ timing of both levels in the ``make signoff`` run at commit 10cadda (Release
 four copies at SS and FF, and the hold side the smallest. A setup side above
 705.6 ps or a hold side below 0 would miss the budget, and none does. The
 run from an empty ``build/`` at commit 0bceccf, with the same design and flow,
-gave the same figures.
+gave the same figures. The run of Release 1.1 from an empty ``build/`` at
+commit 98f40f9 gave the same worst sides (``u_bank0/rsp_data[6]`` 679.9 ps at
+SS, ``u_bank3/fire_class[1]`` +1.1 ps at FF); the table was not written again
+from it.
 
 ===============  ====  ======  ===============  ==============
 Port             Bits  Dir     Setup side (ps)  Hold side (ps)

@@ -291,3 +291,13 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,331 / 3,204
      - README
+   * - All four configurations, make signoff from a fresh clone on an empty build (3 h 16 min), then make release
+     - 98f40f9
+     - GDS, SIGNOFF PASS at all four, 39 of 39 steps, hand-off views; partition hold at FF +9.1 to +4.1 ps under the corrected SRAM check derate, no repair; SIGNOFF PASS under the release bars at all four (Release 1.1)
+     - +41.1 / +13.8
+     - 0
+     - +4.1 / +2.9
+     - 0
+     - 0
+     - 3,331 / 3,204
+     - ``release_1_1.rst``

@@ -8,7 +8,7 @@ sdu_bank,core_area_um2,7759.83
 sdu_bank,die_area_um2,8556.71
 sdu_bank,excepted_endpoints,0
 sdu_bank,exceptions,2
-sdu_bank,hold_slack_ns,0.009145
+sdu_bank,hold_slack_ns,0.004145
 sdu_bank,period_ns,1.176
 sdu_bank,power_mw,32.054
 sdu_bank,setup_slack_ns,0.041131
@@ -24,7 +24,7 @@ sdu_bank_eco,core_area_um2,7759.83
 sdu_bank_eco,die_area_um2,8556.71
 sdu_bank_eco,excepted_endpoints,0
 sdu_bank_eco,exceptions,2
-sdu_bank_eco,hold_slack_ns,0.009137
+sdu_bank_eco,hold_slack_ns,0.004137
 sdu_bank_eco,period_ns,1.176
 sdu_bank_eco,power_mw,32.0554
 sdu_bank_eco,setup_slack_ns,0.041142

@@ -20,60 +20,64 @@ in facing pairs in the east region. The routed partition alone is in
 
 ## Status
 
-Release 1.0 is the design and flow of commit 10cadda. `make signoff` from a
-fresh clone on an empty `build/`, at commit 0bceccf (the same design and flow
-files as 10cadda), passed all 33 steps in 2 h 38 min: SIGNOFF PASS at the
-partition `sdu_bank`, the top `sdu_top`, and the late change's partition
-`sdu_bank_eco` and top `sdu_top_eco`, every own check of the targets at both
-levels, frozen and after the late change, the bad case of each check, and the
-hand-off views. `signoff run --release` then passed on all four
-configurations on that run's databases. The pending list is empty.
+Release 1.1 is the design and flow of commit 98f40f9. `make signoff` from a
+fresh clone on an empty `build/` at that commit passed all 39 steps in
+3 h 16 min: SIGNOFF PASS at the partition `sdu_bank`, the top `sdu_top`, and the
+late change's partition `sdu_bank_eco` and top `sdu_top_eco`, every own check
+of the targets at both levels, frozen and after the late change, the bad case
+of each check, and the hand-off views. The run shared the machine with a CI
+run and, in its last hour, with the release runs, so it took longer than
+Release 1.0's 2 h 18 min. The four commands of `make release` (`signoff run
+--release`) passed on all four configurations on that run's databases. The
+pending list is empty. What changed from Release 1.0 is
+in the section Release 1.1 below.
 
-The clean run repeated the figures of the earlier `make signoff` at 10cadda
-(1 h 32 min, made on a build whose unchanged stages were kept) exactly: the
-same partition views, the same routed top netlist and DEF, and the same
-figures in `runs/signoff.csv` and in every own check's log. The flow is run
-at fixed thread counts (four for the partition, eight for the top), at which
-it repeats exactly.
-
-Since that run, `make eco-bank-route-bad` was added (commit 60a2d14), and
-`make signoff` runs it in the partition's chain as a 34th step. It was run on
-its own in the clean run's checkout, on that run's frozen partition, and
-stopped the ECO as it must (120 markers between the shifted wire and its
-neighbours).
+The databases of both levels are those of Release 1.0. The partition's flow
+keeps Release 1.0's constraint, so the clean run rebuilt both levels as at
+10cadda: its `--record` changed only the partition's and the late change's
+partition hold in `runs/signoff.csv` (+9.1 to +4.1 ps), which the corrected
+sign-off constraint moves, and left every other figure of all four
+configurations as Release 1.0 recorded it. The byte-for-byte comparison of
+the partition's DEF, netlist, timing views and abstract with Release 1.0's
+was made on a trial rebuild (`runs/release_1_1.rst`), not on this run. Only
+the sign-off constraint of the counter SRAMs changed, and it called for no
+repair. The flow is run at fixed thread counts (four for the
+partition, eight for the top), at which it repeats exactly.
 
 RTL freeze was declared at commit 2117335. Since then the top's update
 repeaters were reworked (review L1), because the partitions' port budgets
 could not be met with the old structure.
 
-The figures below come from the run at 10cadda, which the clean run at
-0bceccf repeated exactly, unless the last column names another run. The
-frozen partition of that run is the database of the late change.
+The figures below come from the clean `make signoff` run of Release 1.1 at
+98f40f9, unless the last column names another run. The frozen partition of
+that run is the database of the late change. Release 1.0's figures are in
+the section Release 1.0 and in `runs/README.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +13.8 ps; flat across both levels: +13.8 ps (func), +488.1 ps (shift) | 10cadda |
-| Hold | 0 ps | partition +9.1 ps at FF (at least 5 ps asked); top +2.9 ps, worst of every mode and corner; flat +12.4 ps at SS, +0.4 ps at FF (func), +5.1 ps at FF (shift) | 10cadda |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and under the release bars | 10cadda |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels on the partition's run in the same build), and under the release bars | 10cadda |
-| Late change, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and under the release bars: 0 cells added, moved or removed, 64 nets rerouted (at most 80 planned), equivalence on every register, setup +41.1 ps, hold +9.1 ps | 10cadda |
-| Late change, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under the release bars: the new partition views called for no repair (0 cells, 0 nets), setup +13.8 ps, hold +2.9 ps | 10cadda |
-| Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 10cadda |
-| Sustained dispatch | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 10cadda |
-| Fire latency, empty queues | at most 19 cycles | 17 | `test=latency`, 10cadda |
-| Clock insertion, corner pin to any sink, SS | at most 595 ps | 452.7 ps at SS, 298.5 ps at FF | 10cadda |
-| Skew across both levels, SRAM pins included | at most 100 ps (about 90 asked) | 73.1 ps at SS, 64.4 ps at FF (64.5 after the late change) | 10cadda |
-| Partition register skew | 35 ps share (derived again) | 33.8 ps | 10cadda |
-| SLVT share | at most 28% | partition 18.1%, top 0.0%, chip 14.4% | 10cadda |
-| Static IR drop, partition share | at most 0.5% | 0.34% | 10cadda |
-| Static IR drop, top share | at most 2.5% | 1.21% | 10cadda |
-| Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | 10cadda |
-| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | all 868 ports within at SS (worst `u_bank0/rsp_data[6]` 679.9 ps) and FF (worst hold side +1.1 ps), frozen and after the late change | 10cadda |
-| Partition cells | 21,000 estimate, 42,000 ceiling | 17,470 synthesized, 21,634 routed | 10cadda |
-| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,309 routed (1,004 hold buffers from the tree stage, 160 from the ECO) | 10cadda |
-| Partition starting utilization | 52% | 52.04% | 10cadda |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | 10cadda |
-| Scan chains | every chain shifts | 4 chains of 1,038 flops in the partition; 21 at the top (16 through the partitions, 4 of 942, 1 of 89), all pass, frozen and after the late change | 10cadda |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +13.8 ps; flat across both levels: +13.8 ps (func), +488.1 ps (shift) | 98f40f9 |
+| Hold | 0 ps | partition +4.1 ps at FF, at a counter SRAM input under the corrected derate (at least 5 ps asked, see Open); top +2.9 ps, worst of every mode and corner; flat +12.4 ps at SS, +0.4 ps at FF (func), +4.1 ps at FF (shift) | 98f40f9 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and under the release bars | 98f40f9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels on the partition's run in the same build), and under the release bars | 98f40f9 |
+| Late change, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and under the release bars: 0 cells added, moved or removed, 64 nets rerouted (at most 80 planned), equivalence on every register, setup +41.1 ps, hold +4.1 ps | 98f40f9 |
+| Late change, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under the release bars: the new partition views called for no repair (0 cells, 0 nets), setup +13.8 ps, hold +2.9 ps | 98f40f9 |
+| Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 98f40f9 |
+| Sustained dispatch | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 98f40f9 |
+| Fire latency, empty queues | at most 19 cycles | 17 | `test=latency`, 98f40f9 |
+| Clock insertion, corner pin to any sink, SS | at most 595 ps | 452.7 ps at SS, 298.5 ps at FF | 98f40f9 |
+| Skew across both levels, SRAM pins included | at most 100 ps (about 90 asked) | 73.1 ps at SS, 64.4 ps at FF (64.5 after the late change) | 98f40f9 |
+| Merge loop setup slack at SS, partition | at least 50 ps | +415.6 ps frozen, +416.1 ps after the late change (`make timing-paths`) | 98f40f9 |
+| Partition register skew | 35 ps share (derived again) | 33.8 ps | 98f40f9 |
+| SLVT share | at most 28% | partition 18.1%, top 0.0%, chip 14.4% | 98f40f9 |
+| Static IR drop, partition share | at most 0.5% | 0.34% | 98f40f9 |
+| Static IR drop, top share | at most 2.5% | 1.21% | 98f40f9 |
+| Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | 98f40f9 |
+| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | all 868 ports within at SS (worst `u_bank0/rsp_data[6]` 679.9 ps) and FF (worst hold side +1.1 ps), frozen and after the late change | 98f40f9 |
+| Partition cells | 21,000 estimate, 42,000 ceiling | 17,470 synthesized, 21,634 routed | 98f40f9 |
+| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,309 routed (1,004 hold buffers from the tree stage, 160 from the ECO) | 98f40f9 |
+| Partition starting utilization | 52% | 52.04% | 98f40f9 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | 98f40f9 |
+| Scan chains | every chain shifts | 4 chains of 1,038 flops in the partition; 21 at the top (16 through the partitions, 4 of 942, 1 of 89), all pass, frozen and after the late change | 98f40f9 |
 
 Timing figures that involve an SRAM rest on the kit's typical-only SRAM
 views, derated by 10%, and are estimates in that sense. Sign-off's DRC runs
@@ -99,19 +103,80 @@ branches' shared nets left untouched); flat hold at FF; the port budgets
 long-wire buffers of the paths that miss, reviews L2 and L3); the top's slew
 after its ECO (review L4); the late change at both levels, with its partition
 ECO routing only its 64 touched nets; the hand-off views (`make handoff`,
-52 files), `doc/integration.rst` and `doc/timing.rst`; Release 1.0.
+52 files), `doc/integration.rst` and `doc/timing.rst`; Release 1.0; the
+counter SRAMs' checks derated like the top's SRAMs, in sign-off and flat
+timing; review rows C1, C3 and C4 covered by bench runs and C5 by the late
+change's ECO and equivalence; Release 1.1.
 
-Open: no target, own check or sign-off item. The weaknesses below pass
-their checks and are listed because a later change could break them.
+Open: no target, own check or sign-off item. Under the corrected SRAM
+derate the partition keeps +4.1 ps of hold at FF, less than the 5 ps that
+closure asked it to keep as a guard for flat timing and the late change. Two
+inputs of bank 3's counter SRAM are under 5 ps (`wdata_in[0]` +4.1 ps,
+`wdata_in[15]` +4.8 ps). Flat timing and the late change read the same +4.1
+ps, and no path misses, so no repair was made; restoring the guard would take
+a sizing ECO with a route session (`runs/release_1_1.rst`). The weaknesses
+below pass their checks and are listed because a later change could break
+them.
 
 Known weaknesses: flat hold at FF in func is +0.4 ps frozen and +1.1 ps after
-the late change, the thinnest margin of the design; the worst port hold side
+the late change, the thinnest margin of the design; the partition's flow mode
+leaves the counter SRAMs' check derate out so that the released database
+rebuilds exactly, so a new implementation of the partition should time with
+it from placement on; the worst port hold side
 at FF is +1.1 ps; the partition's clock nets keep the default rule (double
 spacing on its trunk detoured the gated clocks at global route) and the
 top's use double spacing at minimum width; the scan flush runs at zero delay
 with both clocks in phase; the top's ECO times the nets that its own repairs
 create without wire, so its own slack after the repairs is optimistic on
 those nets and only sign-off's extraction is trusted.
+
+## Release 1.1
+
+Release 1.1 is the design and flow of commit 98f40f9, the first maintenance
+release. It keeps the databases of Release 1.0 and changes constraints,
+tests and reports:
+
+- The partition's SDC derates the counter SRAMs' setup and hold checks by
+  10%, as the top's SDC derates its own SRAMs, and flat timing does the same
+  for the partitions' SRAMs, which the top's SDC does not name. Release 1.0
+  derated their delays only, about 5 ps kinder on every SRAM input. No path
+  misses, so no repair ECO was made (0 cells at either level). The
+  partition's worst hold at FF moves from +9.1 to +4.1 ps and flat hold at
+  FF in shift from +5.1 to +4.1 ps; every other worst slack is unchanged.
+  `make sram-inputs` reports every SRAM kind's input slacks, and
+  `runs/release_1_1.rst` gives them before and after.
+- Review rows C1, C3 and C4 have bench runs. Sign-off allows twelve runs and
+  the late change's lists already hold twelve, so the new sections extend
+  `test=ecc` (C3, the error log's pop meeting a class-3 fire; C4, `presetn`
+  during a pop) and the late change's `test=overcount` (C1, the rows of the
+  over-count table with two bits in error). They pass, and each was seen to
+  fail on a bad case file. Row C5 names the ECO step and the equivalence
+  check that cover the moved pins.
+- A mutant of sign-off's top draw that survived in Release 1.0 unlisted
+  (`sdu_fire_queue.sv` line 62, `skid_valid[3]` stuck at 1) is now caught by
+  `test=ecc`.
+- The timing summary (`doc/timing.rst`) names the worst setup and hold path
+  of every level and mode and, from the new `make timing-paths`, the worst
+  path of each class (register to register, input to register, register to
+  output, into and out of an SRAM, into and out of a partition, the merge
+  loop) at SS and FF in the partition, the top and flat, with its start,
+  cell, wire, skew and library check. The merge loop keeps +415.6 ps of
+  setup slack at SS frozen and +416.1 ps after the late change, so the 50 ps
+  reserve that the specification asks for held; the partition's worst slack
+  (+41.1 ps) is the fire port's ready input, not the loop. The specification
+  now gives these figures.
+- `make signoff` prints its own step count (39: `eco-bank-route-bad`,
+  `sram-inputs`, `sram-inputs-1-0`, `sram-inputs-bad`, `timing-paths` and
+  `timing-paths-bad` are new since Release 1.0's 33).
+
+| Configuration | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `sdu_bank` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `sdu_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `sdu_bank_eco` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `sdu_top_eco` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+The runs are recorded in `runs/README.rst` and `runs/signoff.csv`.
 
 ## Release 1.0
 
@@ -158,12 +223,14 @@ needs Debian's `rumur` package and a C compiler.
 | `make check-slvt`, `check-utilization`, `check-port-budgets` | SLVT share, the partition's starting utilization, the partition's port budgets in flat timing |
 | `make scan-flush-bank`, `scan-flush-top` | Shifts patterns through every scan chain of the final netlists |
 | `make check-port-budgets-ff` | The port budgets at FF, where the hold side binds |
+| `make sram-inputs`, `sram-inputs-1-0` | Worst setup and hold at every SRAM kind's inputs, in the partition alone and flat, at SS and FF in both modes, and the same under Release 1.0's partition constraint |
+| `make timing-paths` | The worst path of each class (register to register, input to register, register to output, input to output, into and out of an SRAM, into and out of a partition, the merge loop), setup at SS and hold at FF, in the partition alone, the top alone and flat, split into start, cell, wire, clock skew and library check |
 | `make eco-rtl`, `eco-lint` | Copies the sources to `build/eco/src`, applies the late change's patches in `eco/`, and lints the patched partition |
 | `make eco-bench`, `eco-bench-frozen-fails`, `eco-model` | The patched testbench on the patched RTL, the new runs failing on the frozen RTL, the patched Murphi models |
 | `make eco-spares` | The frozen partition netlist against the spare cells and kept flops that the change needs |
 | `make eco-bank-synth`, `eco-bank`, `eco-bank-signoff` | The patched partition resynthesized, the metal-only ECO on the frozen routed partition, and its sign-off run (`eco-bank-route-bad` shows the ECO's rule check stopping on a wire shifted onto its neighbours) |
 | `make eco-bank-views`, `eco-top`, `eco-top-signoff` | The late change's partition views (one session a corner) and the pin check of its abstract, the top's repair on them, and its sign-off run |
-| `make eco-checks` | Flat timing, insertion and skew, port budgets, scan flush, SLVT share and four-state simulation on the late change's databases |
+| `make eco-checks` | Flat timing, insertion and skew, port budgets, SRAM inputs, the worst path of each class, scan flush, SLVT share and four-state simulation on the late change's databases |
 | `make handoff` | Collects the frozen and ECO GDS, netlists, SPEF and effective SDC of each level, mode and corner, the partition's Liberty views and both abstracts under `build/handoff/`, with a SHA-256 manifest |
 | `make release` | `signoff run --release` on all four configurations |
 
