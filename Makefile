@@ -19,4 +19,7 @@ include mk/targets.mk
 -include mk/eco_verify.mk
 -include mk/eco_bank.mk
 -include mk/eco_top.mk
+include mk/flow_900.mk
+include mk/flow_top_900.mk
+include mk/checks_900.mk
 include mk/handoff.mk

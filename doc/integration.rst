@@ -220,6 +220,35 @@ the top's ``clk`` flops and chain 20 its ``pclk`` flops. The flops have only
 an inverting output, so a chain with an odd number of flops inverts what it
 shifts. Each chain runs on one clock, so no lockup is needed between them.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade of the unit (``sdu_top_900``, around four copies of
+``sdu_bank_900``) is a drop-in for the 850 MHz unit after the late change. It
+has the same function, the same 352.08 x 191.16 um die and the same pins at
+the same places, so it takes the same site on the die, the same placement and
+the same routing channels. To use it in place of the 850 MHz unit:
+
+* Take the grade's GDS, netlist, SPEF and effective SDCs from ``make
+  handoff`` (files named ``sdu_top_900`` and ``sdu_bank_900``) in place of
+  the 850 MHz ones.
+* Clock ``clk`` at 1.111 ns. The ingress (530 ps), cluster (645 ps) and APB
+  (5 ns) budgets are unchanged, so your side of each interface keeps its
+  budget and loses 65 ps of period on its own side.
+* Insertion from the corner pin stays within 595 ps and skew within 100 ps,
+  so the node clock tree's hand-off at the corner pin is unchanged.
+
+The grade's partition has the 850 MHz partition's outline and all 228 pins
+at the same places and on the same layers. ``make handoff`` compares its
+abstract with the 850 MHz one pin by pin (``tests/lef_pins.py``) and stops if
+they differ, and ``make grade-checks`` compares the grade top's die, pins and
+partition sites with the 850 MHz top's (``tests/top_sites.py``).
+
+Each grade partition port has 666.6 ps outside the partition and 444.4 ps
+inside, 60% and 40% of 1.111 ns, counted from the mean clock arrival at its
+registers as at 850 MHz. A top built around the grade's partition must hold
+its paths to and from the partition pins to the 666.6 ps.
+
 What you must provide
 ---------------------
 

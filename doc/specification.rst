@@ -645,6 +645,50 @@ and skew across both levels, flat timing and the SLVT share are measured by
 the project's own scripts, and latency and the sustained rates by the
 testbench.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is the unit after the late change, implemented again from
+synthesis to GDS with ``clk`` at 1.111 ns in func. It is a drop-in for the
+850 MHz unit: the partition keeps the 113.184 x 75.6 um die and every pin
+location, and the top keeps its 352.08 x 191.16 um die, its pins and the four
+partition sites. Every other target of the table above holds unchanged, with
+the changes below.
+
+=================================  ==========================================
+Target                             Limit in the grade
+=================================  ==========================================
+``clk`` period in func             1.111 ns (900 MHz)
+Partition port budgets             666.6 ps outside, 444.4 ps inside
+Crossing and reset bounds          1.111 ns
+Counter SRAM hold at FF            At least 5 ps at every input
+Flat hold at FF                    Positive in both modes, margin reported
+=================================  ==========================================
+
+The partition budgets are 60% and 40% of the period, counted from the mean
+clock arrival as at 850 MHz. The ingress (530 ps), cluster (645 ps) and APB
+(5 ns) delays stay absolute, because they are set by wires outside the unit.
+Insertion stays at most 595 ps and skew at most 100 ps, with the same split
+between the levels, and SLVT at most 28% of the chip's cells.
+
+The grade has its own constraints, ``constraints/sdu_bank_900.sdc`` and
+``constraints/sdu_top_900.sdc``. They differ from the 850 MHz ones in the
+period and the one-period bounds only, and the partition's flow mode derates
+the counter SRAMs' setup and hold checks by 10% like its sign-off modes, so
+that placement, the tree and routing time those checks as sign-off does.
+
+The floorplan, the grids, the partition's clock tree settings, spare cells
+and scan chains are those of the 850 MHz databases. One placement step
+differs at the top. The update repeaters of ``u_bank1`` and ``u_bank3`` are
+moved under the partitions' update pins after global placement in both
+grades, but at 850 MHz only the cells between the pins and the repeater's
+flops move. The registered ready and the push logic stay where global
+placement puts them, in the east region of the 850 MHz top, about 140 um from
+the entry enables that they drive. In the grade the rest of each repeater,
+its remaining flops and every gate whose sinks all lie in the repeater, also
+moves beside the cells that it connects to (``REPEATER_CONTROL``). The
+attempts that decided this are recorded in ``runs/sdu_900_grade.rst``.
+
 Derivation of the main sizes and margins
 ----------------------------------------
 

@@ -139,11 +139,15 @@ bank-feed-points: $(BANK_RESULTS)/2_floorplan.odb
 		FEED_OUT=$(abspath flow/sdu_bank/power_sources.toml)
 
 # Floorplan and scan targets on the placed partition
+# The command is kept apart from the target, whose prerequisite builds this
+# partition, so that a check of another folder's databases builds nothing.
+bank_check_floorplan = openroad -python -exit tests/check_floorplan.py \
+	--floorplan $(1)/2_floorplan.odb --placed $(1)/3_place.odb \
+	--settings flow/sdu_bank/config.mk --chains 4 --top-layer M6
+
 .PHONY: bank-check-floorplan bank-check-floorplan-bad
 bank-check-floorplan: $(BANK_RESULTS)/3_place.odb
-	openroad -python -exit tests/check_floorplan.py \
-		--floorplan $(BANK_RESULTS)/2_floorplan.odb --placed $(BANK_RESULTS)/3_place.odb \
-		--settings flow/sdu_bank/config.mk --chains 4 --top-layer M6
+	$(call bank_check_floorplan,$(BANK_RESULTS))
 
 # Show that the check fails on an SRAM turned by 90 degrees
 bank-check-floorplan-bad:

@@ -4,10 +4,12 @@ TOP_BUILD := build/flow_top
 TOP_BANK_VIEWS ?= build/sdu_bank/views
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/sdu_bank.lef
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/sdu_top/base
-TOP_ORFS = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sdu_top/config.mk NUM_CORES=8 \
+TOP_CONFIG ?= $(CURDIR)/flow/sdu_top/config.mk
+TOP_SIGNOFF_CONFIG ?= signoff/sdu_top.toml
+TOP_ORFS = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=8 \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) TOP_BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) $(TOP_ORFS_ARGS)
 
-.PHONY: top-plan top-synth top-floorplan top-gp top-place top-cts top-route top-final top-picture top-signoff top-timing top-bumps top-clean
+.PHONY: top-plan top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-picture top-signoff top-timing top-bumps top-clean
 
 # Floorplan geometry and channel budget
 top-plan:
@@ -30,6 +32,10 @@ top-place: top-plan
 top-cts: top-plan
 	$(TOP_ORFS) cts
 
+# Global route alone, with its congestion per channel
+top-grt: top-plan
+	$(TOP_ORFS) grt
+
 # Global route with its congestion per channel, then detailed route and fill
 top-route: top-plan
 	$(TOP_ORFS) route
@@ -44,7 +50,7 @@ top-picture:
 
 # Whole sign-off run of the top
 top-signoff:
-	signoff run signoff/sdu_top.toml --out build/signoff/sdu_top -j 8 $(SIGNOFF_RECORD)
+	signoff run $(TOP_SIGNOFF_CONFIG) --out $(TOP_SIGNOFF_OUT) -j 8 $(SIGNOFF_RECORD)
 
 # Slow-corner timing of the latest placed database
 top-timing:
@@ -62,7 +68,7 @@ top-clean:
 # netlist and extracted parasitics, the partition's once for each copy.
 TOP_SIGNOFF_OUT := build/signoff/sdu_top
 BANK_SIGNOFF_OUT := build/signoff/sdu_bank
-TOP_FLAT = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(TOP_SIGNOFF_OUT) FLAT_BANK=$(BANK_SIGNOFF_OUT) \
+TOP_FLAT = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(TOP_SIGNOFF_OUT) FLAT_BANK=$(BANK_SIGNOFF_OUT) FLAT_SDC=$(FLAT_SDC) \
 	SIGNOFF_SDC_HELPER=$(dir $(patsubst %/,%,$(dir $(realpath $(shell command -v signoff)))))sdc.tcl
 
 .PHONY: top-flat-timing top-flat-timing-bad top-clock-insertion top-clock-insertion-bad top-channels top-channels-bad
@@ -113,8 +119,10 @@ top-clock-insertion-bad:
 	@echo "the insertion check rejects the late clock, as it must"
 
 # Channels between the partitions on the routed top
+CHANNELS_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
+CHANNELS_LEF ?= $(TOP_BANK_LEF)
 top-channels:
-	$(PYTHON_EXE) tests/channel_widths.py --def $(TOP_ECO_RESULTS)/6_final.def --lef $(TOP_BANK_LEF)
+	$(PYTHON_EXE) tests/channel_widths.py --def $(CHANNELS_DEF) --lef $(CHANNELS_LEF)
 
 # Show that the channel check fails on columns 14 um apart
 top-channels-bad:
@@ -141,7 +149,7 @@ TOP_ECO_EXTRACTION := build/signoff/sdu_top_eco_source
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
-	signoff run signoff/sdu_top.toml -D variant=base --only parasitics --out $(TOP_ECO_EXTRACTION) -j 8 \
+	signoff run $(TOP_SIGNOFF_CONFIG) -D variant=base --only parasitics --out $(TOP_ECO_EXTRACTION) -j 8 \
 		> $(TOP_BUILD)/eco_extraction.log 2>&1 || { tail -5 $(TOP_BUILD)/eco_extraction.log; exit 1; }
 	test -s $(TOP_ECO_EXTRACTION)/parasitics/SS.spef && test -s $(TOP_ECO_EXTRACTION)/parasitics/FF.spef
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_source.odb

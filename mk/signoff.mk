@@ -27,11 +27,34 @@ signoff-early-top:
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	signoff run signoff/sdu_top.toml --early $(TOP_EARLY_BUILD)/results/asap7/sdu_top/base/1_2_yosys.v
 
+# The same for the 900 MHz grade
+.PHONY: signoff-function-900 bank900-ci signoff-early-bank900 signoff-early-top900
+signoff-function-900: grade-cases
+	signoff run signoff/sdu_bank_900.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/sdu_bank_900.function
+	signoff run signoff/sdu_top_900.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/sdu_top_900.function
+
+bank900-ci: bank900-place
+
+signoff-early-bank900: $(B9_RESULTS)/3_place.odb
+	signoff run signoff/sdu_bank_900.toml --early $(B9_RESULTS)/3_place.odb
+
+TOP900_EARLY_BUILD := build/flow_top_900_early
+TOP900_EARLY_VIEWS := build/sdu_bank_900/placeholder
+
+signoff-early-top900: TOP_BUILD = $(TOP900_EARLY_BUILD)
+signoff-early-top900: TOP_BANK_VIEWS = $(TOP900_EARLY_VIEWS)
+signoff-early-top900: TOP_CONFIG = $(CURDIR)/flow/sdu_top_900/config.mk
+signoff-early-top900: grade-src
+	$(PYTHON_EXE) flow/sdu_top/bank_placeholder.py $(GRADE_SRC)/rtl/sdu_bank.sv $(TOP900_EARLY_VIEWS)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	signoff run signoff/sdu_top_900.toml --early $(TOP900_EARLY_BUILD)/results/asap7/sdu_top/base/1_2_yosys.v
+
 # Sign-off runs record their figures in runs/signoff.csv only in make signoff
 SIGNOFF_RECORD ?=
 
 # Everything that runs on every landing, each step counted
-CI_STEPS := signoff-function bank-ci signoff-early-bank signoff-early-top
+CI_STEPS := signoff-function bank-ci signoff-early-bank signoff-early-top \
+	signoff-function-900 bank900-ci signoff-early-bank900 signoff-early-top900
 
 ci:
 	@passed=0; failed=0; \
@@ -49,28 +72,35 @@ bank-signoff: bank-views
 
 # Both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks of the targets that sign-off does not measure and
-# the bad case of each, then the late change's partition and top levels,
-# every step counted.
-# The partition's views come first, since everything else reads them. Then the
-# partition's chain (its sign-off, its own checks and the late change's
-# partition level) runs beside the top's flow and timing ECO; once both have
-# ended, the top's sign-off and the flat checks run beside the late change's
-# top level, and the hand-off views are collected last. Each chain runs its
-# steps in order and goes on past a failed one, and every step's output goes
-# to build/signoff_steps/STEP.log.
+# the bad case of each, then the late change's partition and top levels and
+# the 900 MHz grade, every step counted.
+# The partitions' views come first, since everything else reads them. Then
+# the partition's chain (its sign-off, its own checks and the late change's
+# partition level) runs beside the top's flow and timing ECO and the grade
+# partition's sign-off. Then the top's sign-off and flat checks run beside the
+# grade top's flow and timing ECO, and last the late change's top level beside
+# the grade top's sign-off and the grade's own checks. The hand-off views are
+# collected at the end. Each phase holds at most two flows or sign-off runs of
+# eight threads. Each chain runs its steps in order and goes on past a failed
+# one, and every step's output goes to build/signoff_steps/STEP.log.
 SIGNOFF_FIRST := bank-views
+SIGNOFF_GRADE_FIRST := bank900-views
 SIGNOFF_PARTITION := bank-signoff check-utilization scan-flush-bank four-state check-slvt-bad \
 	check-utilization-bad scan-flush-bad bank-check-floorplan-bad bank-via-widths-bad eco-lef-pins-bad \
 	eco-spares eco-spares-bad eco-bench eco-bench-frozen-fails eco-bank-signoff eco-bank-route-bad
 SIGNOFF_TOP := top-final top-eco
+SIGNOFF_GRADE_PARTITION := bank900-signoff grade-top-sites-bad
 SIGNOFF_TOP_CHECKS := top-signoff top-flat-timing top-clock-insertion top-channels check-slvt \
 	check-port-budgets check-port-budgets-ff scan-flush-top top-flat-timing-bad top-clock-insertion-bad \
 	top-channels-bad check-port-budgets-bad sram-inputs sram-inputs-1-0 sram-inputs-bad timing-paths \
 	timing-paths-bad
+SIGNOFF_GRADE_TOP := top900-final top900-eco
 SIGNOFF_ECO_TOP := eco-top-signoff eco-checks
+SIGNOFF_GRADE_CHECKS := top900-signoff grade-checks
 SIGNOFF_LAST := handoff
-SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_PARTITION) $(SIGNOFF_TOP) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_ECO_TOP) \
-	$(SIGNOFF_LAST)
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) $(SIGNOFF_GRADE_FIRST) $(SIGNOFF_PARTITION) $(SIGNOFF_TOP) \
+	$(SIGNOFF_GRADE_PARTITION) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_GRADE_TOP) $(SIGNOFF_ECO_TOP) \
+	$(SIGNOFF_GRADE_CHECKS) $(SIGNOFF_LAST)
 SIGNOFF_LOGS := build/signoff_steps
 
 # Run one chain: make signoff-chain CHAIN="step ..." NAME=label
@@ -84,15 +114,20 @@ signoff-chain:
 			echo failed > $(SIGNOFF_LOGS)/$$step.result; fi; \
 	done
 
+SIGNOFF_CHAIN = $(MAKE) --no-print-directory signoff-chain
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: $(words $(SIGNOFF_STEPS)) steps"
-	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_FIRST)" NAME=views
-	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_PARTITION)" NAME=partition & \
-	$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_TOP)" NAME=top; wait
-	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_TOP_CHECKS)" NAME=top-checks & \
-	$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_ECO_TOP)" NAME=eco-top; wait
-	@$(MAKE) --no-print-directory signoff-chain CHAIN="$(SIGNOFF_LAST)" NAME=handoff
+	@$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_FIRST)" NAME=views & \
+	$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_GRADE_FIRST)" NAME=grade-views; wait
+	@$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_PARTITION)" NAME=partition & \
+	$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_TOP)" NAME=top & \
+	$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_GRADE_PARTITION)" NAME=grade-partition; wait
+	@$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_TOP_CHECKS)" NAME=top-checks & \
+	$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_GRADE_TOP)" NAME=grade-top; wait
+	@$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_ECO_TOP)" NAME=eco-top & \
+	$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_GRADE_CHECKS)" NAME=grade-checks; wait
+	@$(SIGNOFF_CHAIN) CHAIN="$(SIGNOFF_LAST)" NAME=handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		if [ "$$(cat $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
@@ -101,7 +136,7 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release runs: sign-off of all four configurations under the release bars
+# Release runs: sign-off of all six configurations under the release bars
 # Each run gets its own folder, so that the sign-off runs of make signoff stay.
 .PHONY: release
 release:
@@ -111,3 +146,5 @@ release:
 		--out $(SIGNOFF_OUT)/sdu_bank_eco_release -j 4
 	signoff run signoff/sdu_top_eco.toml --release -D frozen=$(ECO_TOP_FROZEN) -D overcount=$(ECO_TOP_RESULTS) \
 		-D views=$(ECO_TOP_BANK_VIEWS) -D bank=$(ECO_TOP_BANK_RESULTS) --out $(SIGNOFF_OUT)/sdu_top_eco_release -j 8
+	signoff run signoff/sdu_bank_900.toml --release --out $(SIGNOFF_OUT)/sdu_bank_900_release -j 4
+	signoff run signoff/sdu_top_900.toml --release --out $(SIGNOFF_OUT)/sdu_top_900_release -j 8

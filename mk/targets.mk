@@ -13,6 +13,8 @@ UTIL_FLOORPLAN ?= $(TARGETS_BANK_RESULTS)/2_floorplan.odb
 UTIL_FINAL ?= $(TARGETS_BANK_RESULTS)/6_final.odb
 FLAT_TOP ?= build/signoff/sdu_top
 FLAT_BANK ?= build/signoff/sdu_bank
+FLAT_SDC ?= constraints/sdu_top.sdc
+FLAT_BANK_SDC ?= constraints/sdu_bank.sdc
 PORT_CORNER ?= SS
 
 # Close a check's log with a verdict of its own when the tool stopped before
@@ -66,10 +68,11 @@ check-utilization-bad:
 # Port budgets of every copy of the partition, flat across both levels
 # The budgets are read from the partition's sign-off configuration, its entry
 # for every port in func.
+TARGETS_BANK_CONFIG ?= signoff/sdu_bank.toml
 TARGETS_PORT_LIMIT = python3 -c 'import sys, tomllib; \
-	ports = tomllib.load(open("signoff/sdu_bank.toml", "rb"))["timing"]["port"]; \
+	ports = tomllib.load(open("$(TARGETS_BANK_CONFIG)", "rb"))["timing"]["port"]; \
 	print(*[port for port in ports if port.get("name") == "*" and "func" in port.get("modes", [])][0][sys.argv[1]])'
-TARGETS_PORT_BUDGETS = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) \
+TARGETS_PORT_BUDGETS = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) FLAT_SDC=$(FLAT_SDC) \
 	FLAT_CORNER=$(PORT_CORNER) FLAT_MODE=func SIGNOFF_SDC_HELPER=$(TARGETS_BUDGET_TCL) \
 	PORT_INPUT_NS="$$($(TARGETS_PORT_LIMIT) input_ns)" PORT_OUTPUT_NS="$$($(TARGETS_PORT_LIMIT) output_ns)"
 
@@ -100,13 +103,14 @@ check-port-budgets-bad:
 SRAM_RUNS := bank/SS/func bank/SS/shift bank/FF/func bank/FF/shift flat/SS/func flat/SS/shift flat/FF/func flat/FF/shift
 SRAM_EXTRA_SDC ?=
 SRAM_LABEL ?= sram_inputs
+SRAM_JOBS ?= 4
 SRAM_INPUTS = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) \
-	SIGNOFF_SDC_HELPER=$(TARGETS_BUDGET_TCL) SRAM_EXTRA_SDC=$(SRAM_EXTRA_SDC)
+	FLAT_SDC=$(FLAT_SDC) FLAT_BANK_SDC=$(FLAT_BANK_SDC) SIGNOFF_SDC_HELPER=$(TARGETS_BUDGET_TCL) SRAM_EXTRA_SDC=$(SRAM_EXTRA_SDC)
 
 .PHONY: sram-inputs sram-inputs-1-0 sram-inputs-bad
 sram-inputs:
 	@mkdir -p $(TARGETS_BUILD)
-	@printf '%s\n' $(SRAM_RUNS) | xargs -P 4 -I{} sh -c 'set -- $$(echo {} | tr / " "); \
+	@printf '%s\n' $(SRAM_RUNS) | xargs -P $(SRAM_JOBS) -I{} sh -c 'set -- $$(echo {} | tr / " "); \
 		$(SRAM_INPUTS) SRAM_LEVEL=$$1 FLAT_CORNER=$$2 FLAT_MODE=$$3 sta -no_init -exit tests/sram_inputs.tcl \
 		> $(TARGETS_BUILD)/$(SRAM_LABEL)_$$1_$$2_$$3.log 2>&1; true'
 	@status=0; for run in $(SRAM_RUNS); do \
@@ -138,7 +142,7 @@ PATHS_RUNS := bank/SS bank/FF top/SS top/FF flat/SS flat/FF
 PATHS_VIEWS ?= build/sdu_bank/views
 PATHS_EXTRA_SDC ?=
 TIMING_PATHS = env FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) PATHS_VIEWS=$(PATHS_VIEWS) \
-	SIGNOFF_SDC_HELPER=$(TARGETS_BUDGET_TCL) PATHS_EXTRA_SDC=$(PATHS_EXTRA_SDC)
+	FLAT_SDC=$(FLAT_SDC) FLAT_BANK_SDC=$(FLAT_BANK_SDC) SIGNOFF_SDC_HELPER=$(TARGETS_BUDGET_TCL) PATHS_EXTRA_SDC=$(PATHS_EXTRA_SDC)
 
 .PHONY: timing-paths timing-paths-bad
 timing-paths:

@@ -301,3 +301,43 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,331 / 3,204
      - ``release_1_1.rst``
+   * - sdu_bank_900, attempt 1 (the 850 MHz partition's flow at 1.111 ns), make bank900-signoff
+     - this release's first commit of the grade
+     - GDS, SIGNOFF PASS (29 checks) with ``--record``
+     - +32.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,317
+     - ``sdu_900_grade.rst``
+   * - sdu_top_900, attempt 1 (the 850 MHz top's flow)
+     - this release's first commit of the grade
+     - global route, stopped
+     - -118.4 at the tree
+     - -1,486 at the tree
+     - +3.0 at the tree
+     - n/a
+     - n/a
+     - 3,138
+     - ``sdu_900_grade.rst``
+   * - sdu_top_900, attempt 2 (repeater control moved, stacked)
+     - this release's first commit of the grade
+     - global route, stopped on 6 overflows
+     - +2.1 at the tree
+     - 0
+     - +3.3 at the tree
+     - 6
+     - n/a
+     - 2,977
+     - ``sdu_900_grade.rst``
+   * - sdu_top_900, attempt 3 (repeater control spread), timing ECO and sign-off runs
+     - this release's first commit of the grade
+     - GDS, see ``sdu_900_grade.rst`` for the sign-off runs
+     - +31.5 routed, before the ECO
+     - 0
+     - -8.8 at SS routed, before the ECO
+     - 0
+     - 0
+     - 3,056
+     - ``sdu_900_grade.rst``

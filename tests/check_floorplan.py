@@ -38,6 +38,9 @@ def read_settings(path, outline=True):
 
 
 def load(path, lefs):
+    # Stop on a missing file here, because odb aborts on it
+    if not os.path.isfile(path):
+        sys.exit(f"check_floorplan: FAIL, {path} is missing")
     db = odb.dbDatabase.create()
     if path.endswith(".def"):
         for lef in lefs:

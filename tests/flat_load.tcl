@@ -70,7 +70,7 @@ foreach partition $partitions {
 # Read the constraints as sign-off does, with the clocks propagated
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc [flat_need $sdc]
 
 # Widen the derate on the counter SRAMs' delays and checks, as the
 # partition's SDC does, because the top's SDC names only its own SRAMs and the

@@ -4,7 +4,9 @@
 # This script reports the worst setup and hold slack at the data, address and
 # enable pins of each SRAM kind, in the partition alone (SRAM_LEVEL=bank, the
 # partition's SDC) or flat across both levels (SRAM_LEVEL=flat, the top's SDC
-# and the derates of tests/flat_load.tcl). SRAM_EXTRA_SDC is read last.
+# and the derates of tests/flat_load.tcl). FLAT_BANK_SDC and FLAT_SDC name the
+# two SDCs, by default constraints/sdu_bank.sdc and constraints/sdu_top.sdc.
+# SRAM_EXTRA_SDC is read last.
 
 proc sram_fail {message} {
   puts "sram: $message"
@@ -12,8 +14,11 @@ proc sram_fail {message} {
   exit 1
 }
 
-proc sram_env {name} {
+proc sram_env {name {default ""}} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
+    if {$default ne ""} {
+      return $default
+    }
     sram_fail "$name is not set"
   }
   return $::env($name)
@@ -52,7 +57,11 @@ if {$level eq "flat"} {
   read_spef $bank_dir/parasitics/$corner.spef
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
-  read_sdc constraints/sdu_bank.sdc
+  set bank_sdc [sram_env FLAT_BANK_SDC constraints/sdu_bank.sdc]
+  if {![file exists $bank_sdc]} {
+    sram_fail "$bank_sdc is missing"
+  }
+  read_sdc $bank_sdc
   set_propagated_clock [all_clocks]
 } else {
   sram_fail "unknown level $level"

@@ -21,6 +21,8 @@
 #   FLAT_BANK          sign-off folder of the partition (bank and flat)
 #   FLAT_TOP           sign-off folder of the top (top and flat)
 #   PATHS_VIEWS        folder of the partition's Liberty views (top)
+#   FLAT_BANK_SDC      the partition's SDC, by default constraints/sdu_bank.sdc
+#   FLAT_SDC           the top's SDC, by default constraints/sdu_top.sdc
 #   PATHS_EXTRA_SDC    optional commands read last
 # Output lines start with "paths:", and the last one is the verdict,
 # "check: PASS timing paths, ..." or "check: FAIL timing paths, ...".
@@ -33,8 +35,11 @@ proc paths_fail {message} {
   exit 1
 }
 
-proc paths_env {name} {
+proc paths_env {name {default ""}} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
+    if {$default ne ""} {
+      return $default
+    }
     paths_fail "$name is not set"
   }
   return $::env($name)
@@ -85,7 +90,7 @@ if {$level eq "flat"} {
   read_spef [paths_need $bank_dir/parasitics/$corner.spef]
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
-  read_sdc constraints/sdu_bank.sdc
+  read_sdc [paths_need [paths_env FLAT_BANK_SDC constraints/sdu_bank.sdc]]
   set_propagated_clock [all_clocks]
 } elseif {$level eq "top"} {
   set top_dir [paths_env FLAT_TOP]
@@ -101,7 +106,7 @@ if {$level eq "flat"} {
   read_spef [paths_need $top_dir/parasitics/$corner.spef]
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
-  read_sdc constraints/sdu_top.sdc
+  read_sdc [paths_need [paths_env FLAT_SDC constraints/sdu_top.sdc]]
   set_propagated_clock [all_clocks]
 } else {
   paths_fail "unknown level $level"

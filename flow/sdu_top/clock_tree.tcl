@@ -222,7 +222,7 @@ proc leaf_span_um {net} {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-proc split_long_leaves {limit} {
+proc split_long_leaves {limit {dummy_loads keep}} {
   set block [ord::get_db_block]
   set queue {}
   foreach net [$block getNets] {
@@ -242,6 +242,9 @@ proc split_long_leaves {limit} {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
+        if {$dummy_loads eq "skip" && [dummy_load [$iterm getInst]]} {
+          continue
+        }
         if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
           set leaf 0
         }
@@ -301,7 +304,79 @@ proc split_long_leaves {limit} {
       [$net getName] $span [llength $far] [llength $sinks] $name]
     incr splits
     lappend queue $net $new_net
+    lappend ::split_nets [$net getName] ${name}_net
   }
   puts "clock_tree: $splits long leaves split"
   return $splits
+}
+
+# A load that the tree builder added to even out a net, whose output drives nothing
+proc dummy_load {inst} {
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Move registers that hang far out on a tree net to the nearest leaf below it
+# The tree builder can leave a register on a net that feeds leaf buffers, at
+# the end of a long wire, where its clock slew is the trunk's far-end slew.
+proc move_registers_off_trunks {limit} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        set output [output_iterm [$iterm getInst]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend buffers [$iterm getInst]
+        }
+      } elseif {[$iterm isInputSignal] && [$master isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![llength $buffers] || ![llength $registers]} {
+      continue
+    }
+    lassign [centre_um [[$driver getInst] getBBox]] driver_x driver_y
+    foreach iterm $registers {
+      lassign [centre_um [[$iterm getInst] getBBox]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+        continue
+      }
+      set nearest NULL
+      set best 1e9
+      foreach buffer $buffers {
+        lassign [centre_um [$buffer getBBox]] buffer_x buffer_y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $buffer
+        }
+      }
+      set leaf [[output_iterm $nearest] getNet]
+      $iterm disconnect
+      $iterm connect $leaf
+      lappend ::split_nets [$net getName] [$leaf getName]
+      puts [format "clock_tree: %s from %s to %s, %.1f um from the leaf buffer" \
+        [[$iterm getInst] getName] [$net getName] [$leaf getName] $best]
+      incr moved
+    }
+  }
+  puts "clock_tree: $moved registers moved off tree nets"
+  return $moved
 }

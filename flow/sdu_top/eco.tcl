@@ -43,6 +43,18 @@ global_route -start_incremental
 source $::env(TOP_FLOW)/clock_balance.tcl
 source $::env(TOP_FLOW)/useful_skew.tcl
 
+# Split the clock leaves that run too far, dummy loads aside
+# The tree stage's split skips a leaf that carries one of the tree builder's
+# dummy loads. In the 900 MHz grade one such north-margin leaf spanned 97 um
+# and broke the 60 ps clock slew limit at TT at four registers, and a register
+# 48 um out on a net that feeds leaf buffers read 60.9 ps.
+if {[info exists ::env(ECO_LEAF_SPAN)] && $::env(ECO_LEAF_SPAN) ne ""} {
+  set ::split_nets {}
+  split_long_leaves $::env(ECO_LEAF_SPAN) skip
+  move_registers_off_trunks $::env(ECO_TRUNK_REGISTER_SPAN)
+  lappend ::balance_nets {*}$::split_nets
+}
+
 # Hold the paths through the partitions' ports to their budgets
 # Sign-off times the partitions' real views, which pass paths that take more
 # than their share; the project's port-budget check does not.

@@ -9,8 +9,10 @@ from pathlib import Path
 HARDENED = {"sdu_bank"}
 
 # Read the design description
+# The file names count from the description's folder, or from the folder
+# given as a second argument
 design = Path(sys.argv[1])
-root = design.parent
+root = Path(sys.argv[2]) if len(sys.argv) > 2 else design.parent
 description = json.loads(design.read_text())
 files = [name for name in description["files"] if not name.startswith("rtl/macros/")]
 
