@@ -302,7 +302,7 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 3,331 / 3,204
      - ``release_1_1.rst``
    * - sdu_bank_900, attempt 1 (the 850 MHz partition's flow at 1.111 ns), make bank900-signoff
-     - this release's first commit of the grade
+     - fb1f49a
      - GDS, SIGNOFF PASS (29 checks) with ``--record``
      - +32.2
      - 0
@@ -312,7 +312,7 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 3,317
      - ``sdu_900_grade.rst``
    * - sdu_top_900, attempt 1 (the 850 MHz top's flow)
-     - this release's first commit of the grade
+     - fb1f49a
      - global route, stopped
      - -118.4 at the tree
      - -1,486 at the tree
@@ -322,7 +322,7 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 3,138
      - ``sdu_900_grade.rst``
    * - sdu_top_900, attempt 2 (repeater control moved, stacked)
-     - this release's first commit of the grade
+     - fb1f49a
      - global route, stopped on 6 overflows
      - +2.1 at the tree
      - 0
@@ -332,7 +332,7 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 2,977
      - ``sdu_900_grade.rst``
    * - sdu_top_900, attempt 3 (repeater control spread), timing ECO and sign-off runs
-     - this release's first commit of the grade
+     - fb1f49a
      - GDS, see ``sdu_900_grade.rst`` for the sign-off runs
      - +31.5 routed, before the ECO
      - 0

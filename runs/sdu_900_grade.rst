@@ -189,3 +189,28 @@ leaf buffer below it (``ECO_TRUNK_REGISTER_SPAN``)::
     clock_tree: 1 registers moved off tree nets
     repair_count: eco hold buffers 365, other new cells 11
     eco after: setup 21.1 ps, hold 10.0 ps, 0 slew and 0 load misses
+
+The flow's own final report of this database reads -20.2 ps of setup at SS,
+on paths from ``scan_en``, which the flow's constraint leaves free and times
+against the core clock and which sign-off holds constant in both modes. The
+third sign-off run passed slack, clocks, electrical, routing and frozen:
+
+=================================  ===========  ===========  ===========
+Sign-off run of the top            1            2            3
+=================================  ===========  ===========  ===========
+Timing ECO hold margin             5 ps         5 ps         10 ps
+Leaves split in the ECO            0            3            3
+Registers moved off tree nets      0            0            1
+Hold buffers added by the ECO      143          143          365
+slack                              pass         hold -0.4 ps pass
+clocks (slew at TT, limit 60 ps)   92.4 ps      60.9 ps      pass
+Verdict                            FAIL         FAIL         see README
+=================================  ===========  ===========  ===========
+
+Own checks of the grade run so far: utilization 51.91% at the start, the
+floorplan check, the partition's four scan chains of 1,038 flops, the
+four-state simulation, the abstract's 228 pins against the 850 MHz
+partition's, SLVT (partition 17.2%, top 0.0%, chip 13.8%), channels
+(11.88 um between rows, 11.664 um between columns) and the top's die, pins
+and partition sites against the 850 MHz top's, all passing. The checks that
+read the top's sign-off run were not run.
