@@ -35,7 +35,7 @@ signoff-function-900: grade-cases
 
 bank900-ci: bank900-place
 
-signoff-early-bank900: $(B9_RESULTS)/3_place.odb
+signoff-early-bank900: bank900-place
 	signoff run signoff/sdu_bank_900.toml --early $(B9_RESULTS)/3_place.odb
 
 TOP900_EARLY_BUILD := build/flow_top_900_early
