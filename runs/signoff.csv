@@ -64,6 +64,23 @@ sdu_top,setup_slack_ns,0.013817
 sdu_top,synth_cells,15739
 sdu_top,timed_endpoints,19932
 sdu_top,wire_length_um,383623
+sdu_top_900,bench_cycles,22686
+sdu_top_900,bench_dispatch_rate_milli,1000
+sdu_top_900,bench_fire_latency_cycles,17
+sdu_top_900,bench_update_rate_milli,1000
+sdu_top_900,cell_area_um2,3085.83
+sdu_top_900,core_area_um2,66134.9
+sdu_top_900,die_area_um2,67303.6
+sdu_top_900,excepted_endpoints,424
+sdu_top_900,exceptions,12
+sdu_top_900,hold_slack_ns,0.000115
+sdu_top_900,max_delays_ns,1.111
+sdu_top_900,period_ns,1.111
+sdu_top_900,power_mw,193.126
+sdu_top_900,setup_slack_ns,0.037373
+sdu_top_900,synth_cells,15739
+sdu_top_900,timed_endpoints,19932
+sdu_top_900,wire_length_um,305185
 sdu_top_eco,bench_cycles,21980
 sdu_top_eco,bench_dispatch_rate_milli,1000
 sdu_top_eco,bench_fire_latency_cycles,17

@@ -65,10 +65,10 @@ the section Release 1.0 and in `runs/README.rst`.
 
 | Target | Limit | Measured | Run, commit | 900 MHz grade (limit where it differs) |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +13.8 ps; flat across both levels: +13.8 ps (func), +488.1 ps (shift) | 98f40f9 | 1.111 ns: partition +32.2 ps; top: slack passed at sign-off (third run); flat: not run yet |
-| Hold | 0 ps | partition +4.1 ps at FF, at a counter SRAM input under the corrected derate (at least 5 ps asked, see Open); top +2.9 ps, worst of every mode and corner; flat +12.4 ps at SS, +0.4 ps at FF (func), +4.1 ps at FF (shift) | 98f40f9 | partition +9.8 ps at FF, counter SRAM inputs at least +7.2 ps (flow's final report); top: passed at sign-off (third run); flat: not run yet |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +41.1 ps, TNS 0; top: +13.8 ps; flat across both levels: +13.8 ps (func), +488.1 ps (shift) | 98f40f9 | 1.111 ns: partition +32.2 ps; top +37.4 ps; flat: not run yet |
+| Hold | 0 ps | partition +4.1 ps at FF, at a counter SRAM input under the corrected derate (at least 5 ps asked, see Open); top +2.9 ps, worst of every mode and corner; flat +12.4 ps at SS, +0.4 ps at FF (func), +4.1 ps at FF (shift) | 98f40f9 | partition +9.8 ps at FF, counter SRAM inputs at least +7.2 ps (flow's final report); top +0.1 ps, worst of every mode and corner; flat: not run yet |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and under the release bars | 98f40f9 | SIGNOFF PASS, 29 checks, with `--record` (`make bank900-signoff`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels on the partition's run in the same build), and under the release bars | 98f40f9 | third sign-off run (on the third timing ECO) passed every check it had reached when this was written, slack, clocks, electrical, routing and frozen among them; its verdict is in `runs/sdu_900_grade.rst`. The first two runs missed only clock slew at TT (92.4 and 60.9 ps against 60) and hold by 0.4 ps |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels on the partition's run in the same build), and under the release bars | 98f40f9 | SIGNOFF PASS, 30 checks, with `--record`, on the third timing ECO (the first two runs missed only clock slew at TT and hold by 0.4 ps) |
 | Late change, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and under the release bars: 0 cells added, moved or removed, 64 nets rerouted (at most 80 planned), equivalence on every register, setup +41.1 ps, hold +4.1 ps | 98f40f9 | the grade includes the late change |
 | Late change, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under the release bars: the new partition views called for no repair (0 cells, 0 nets), setup +13.8 ps, hold +2.9 ps | 98f40f9 | the grade includes the late change |
 | Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 | `test=workload`, 98f40f9 | 1,000, in the partition's sign-off bench |
@@ -80,7 +80,7 @@ the section Release 1.0 and in `runs/README.rst`.
 | Partition register skew | 35 ps share (derived again) | 33.8 ps | 98f40f9 | 32.7 ps (sign-off) |
 | SLVT share | at most 28% | partition 18.1%, top 0.0%, chip 14.4% | 98f40f9 | partition 17.2%, top 0.0%, chip 13.8% |
 | Static IR drop, partition share | at most 0.5% | 0.34% | 98f40f9 | 0.38% |
-| Static IR drop, top share | at most 2.5% | 1.21% | 98f40f9 | not finished |
+| Static IR drop, top share | at most 2.5% | 1.21% | 98f40f9 | 1.26% |
 | Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | 98f40f9 | 11.88 um between rows, 11.664 um between columns |
 | Partition port budgets in flat timing | 60% of the period outside, hold side 0 | all 868 ports within at SS (worst `u_bank0/rsp_data[6]` 679.9 ps) and FF (worst hold side +1.1 ps), frozen and after the late change | 98f40f9 | 666.6 ps outside, 444.4 inside; the top's ECO holds every arc to it; flat check not run yet |
 | Partition cells | 21,000 estimate, 42,000 ceiling | 17,470 synthesized, 21,634 routed | 98f40f9 | 17,372 synthesized, 21,493 routed |
@@ -132,9 +132,7 @@ Open in the 900 MHz grade (Release 1.2): the clean `make signoff` of all six
 configurations from a fresh clone and `make release`; the own checks that
 read the top's sign-off run (flat timing, insertion and skew, port budgets,
 SRAM inputs, the worst path of each class, scan flush of the top) and
-`doc/timing.rst` for the grade, which wait for it; the top's sign-off
-verdict on its third timing ECO, recorded in `runs/sdu_900_grade.rst`; and
-the check that the four 850 MHz configurations still pass with `--record`
+`doc/timing.rst` for the grade, which wait for it; and the check that the four 850 MHz configurations still pass with `--record`
 leaving their rows unchanged, which the clean run makes. The 850 MHz
 partition's DEF, netlist and database, rebuilt from this checkout's flow in
 a folder of their own, are byte for byte those of Release 1.1's clean run;
