@@ -13,9 +13,10 @@
 #   output, hold side:   M + U(hold) - hold required time at the pin
 # The setup side must stay within the budget's maximum and the hold side at or
 # above its minimum. The pin is taken on whichever side of it gives the worse
-# figure, so the short wire between the pin and the nearest cell inside always
-# counts as outside. Required times carry the clock reconvergence credit, as
-# in report_checks.
+# figure: the partition's own cell for the setup side, so that the wire of
+# the port's net counts as outside, and the top's cell for the hold side, so
+# that it counts as inside. Required times carry the clock reconvergence
+# credit, as in report_checks.
 
 set script_dir [file dirname [info script]]
 

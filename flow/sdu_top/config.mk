@@ -113,6 +113,12 @@ export CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_REGISTER_OFFSET = -15
 export CLOCK_MARGIN_OFFSET = -30
 
+# Margin in ps over the lower end of the partitions' port budgets that the
+# timing ECO and its hold repair keep on the hold side of every port
+# (port_budgets.tcl), for the view's midway latency and for port nets that a
+# repair changes before they are routed again.
+export PORT_BUDGET_HOLD_MARGIN = 3
+
 # Register targets of the clock balance in the timing ECO, in ps from the
 # partitions' registers. The margins' fire registers capture the partitions'
 # fire outputs, whose hold side of the port budget binds at FF, so they are

@@ -15,13 +15,25 @@
 # its inputs the time that the budget leaves it, so that the top's own setup
 # and hold checks at those ports become the budget:
 #   output, setup: arrival at the pin = M + T - U(setup) - budget
-#   output, hold:  arrival at the pin = M + U(hold) + lower end
+#   output, hold:  arrival at the pin = M + U(hold) + lower end + hold margin
 #   input, setup:  required at the pin = M + budget
-#   input, hold:   required at the pin = M + lower end
+#   input, hold:   required at the pin = M + lower end + hold margin
 # M is the arrival at the copy's clock pin, midway between early and late as
 # the check takes it, plus the view's internal latency, per corner. An arc
 # starts from the early (hold) or late (setup) arrival at the clock pin and is
 # derated like any cell, so each value is set back by both.
+#
+# The hold side is split where the project's check splits it. That check
+# (tests/port_budgets.tcl) takes the worse side of each pin, which for the
+# hold side is the top's load of an output and the top's driver of an input,
+# so the wire of a port's net in the top counts as the partition's there.
+# Here the view's pin stands at the wire's partition end, so the wire's
+# minimum delay on each such net is set to zero. The hold side then also
+# keeps PORT_BUDGET_HOLD_MARGIN ps over its lower end, for what this session
+# reads otherwise than the check: M from the view's earliest and latest
+# register rather than the mean of all of them (0.6 ps high on u_bank1 at FF
+# on the re-fire change's top), and the slew of a port net that a repair
+# changes, which it reads before the net is routed again.
 #
 source $::env(SIGNOFF_SDC_HELPER)
 source $::env(TOP_FLOW)/clock_tree.tcl
@@ -91,6 +103,11 @@ foreach {name variable} {input PORT_INPUT_NS output PORT_OUTPUT_NS} {
   set budget_low($name) [expr {1000.0 * [lindex $range 0]}]
   set budget_high($name) [expr {1000.0 * [lindex $range 1]}]
 }
+if {![info exists ::env(PORT_BUDGET_HOLD_MARGIN)]
+    || ![string is double -strict $::env(PORT_BUDGET_HOLD_MARGIN)]} {
+  error "port_budgets: PORT_BUDGET_HOLD_MARGIN (ps) is not set to a number"
+}
+set budget_hold_margin $::env(PORT_BUDGET_HOLD_MARGIN)
 set budget_input $budget_high(input)
 set budget_output $budget_high(output)
 puts [format "port_budgets: period %.1f ps, uncertainty %.1f ps setup and %.1f ps hold, budgets %.1f to %.1f ps in and %.1f to %.1f ps out" \
@@ -147,9 +164,9 @@ foreach copy $budget_copies {
     puts [format "port_budgets: %s registers about %.1f ps at %s (clock pin %.1f to %.1f, internal %.1f)" \
       $copy $mean $corner $early $late $budget_latency($corner)]
     set out_late [expr {($mean + $budget_period - $setup_u - $budget_output - $late) / $late_derate}]
-    set out_early [expr {($mean + $hold_u + $budget_low(output) - $early) / $early_derate}]
+    set out_early [expr {($mean + $hold_u + $budget_low(output) + $budget_hold_margin - $early) / $early_derate}]
     set in_setup [expr {$early + $budget_period - $setup_u - $mean - $budget_input}]
-    set in_hold [expr {$mean + $budget_low(input) - $late - $hold_u}]
+    set in_hold [expr {$mean + $budget_low(input) + $budget_hold_margin - $late - $hold_u}]
     foreach edge [get_timing_edges -from $clock_pin] {
       set to [get_pins [get_full_name [$edge to_pin]]]
       # Scan ports carry no data in func, where the budgets apply
@@ -174,6 +191,67 @@ foreach copy $budget_copies {
   }
 }
 puts "port_budgets: [dict get $budget_counts output] output and [dict get $budget_counts input] input arcs of [llength $budget_copies] copies set to their budgets"
+
+# Give the top's wire of each port net no minimum delay
+# On the re-fire change's top (a86c2ec), u_bank1/fire_task[0] drove 9.2 ps
+# of wire at FF to its one load. The hold repair counted it as the top's and
+# met the budget at +3.4 ps, while the check, which counts it as the
+# partition's, read -5.1 ps.
+proc budget_other_side {pin direction} {
+  set found {}
+  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_full_name $other] eq [get_full_name $pin]} {
+      continue
+    }
+    set other_direction [get_property $other direction]
+    if {($direction eq "output" && $other_direction eq "input")
+        || ($direction eq "input" && $other_direction eq "output")} {
+      lappend found $other
+    }
+  }
+  if {$direction eq "input"} {
+    foreach port [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      if {$port ne "NULL" && [get_property $port direction] eq "input"} {
+        lappend found $port
+      }
+    }
+  }
+  return $found
+}
+set budget_wires 0
+foreach copy $budget_copies {
+  foreach pin [get_pins $copy/*] {
+    set port [get_property $pin lib_pin_name]
+    set direction [get_property $pin direction]
+    if {$port eq "clk" || [string match scan_* $port] || $direction ni {input output}} {
+      continue
+    }
+    # The views give the supply pins as inputs
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} {
+      error "port_budgets: no instance pin [get_full_name $pin] in the database"
+    }
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$db_net isSpecial]} {
+      continue
+    }
+    foreach other [budget_other_side $pin $direction] {
+      if {$direction eq "output"} {
+        set from $pin
+        set to $other
+      } else {
+        set from $other
+        set to $pin
+      }
+      foreach corner {slow fast} {
+        set_assigned_delay -net -scene $corner -min -from $from -to $to 0.0
+      }
+      incr budget_wires
+    }
+  }
+}
+puts [format "port_budgets: %d wires of port nets with no minimum delay, hold side kept %.1f ps over its lower end" \
+  $budget_wires $budget_hold_margin]
 
 # Size up the long-wire buffers on paths that miss
 # A buffer keeps its nets' extraction when it is resized, so these moves are
