@@ -193,10 +193,8 @@ foreach copy $budget_copies {
 puts "port_budgets: [dict get $budget_counts output] output and [dict get $budget_counts input] input arcs of [llength $budget_copies] copies set to their budgets"
 
 # Give the top's wire of each port net no minimum delay
-# On the re-fire change's top (a86c2ec), u_bank1/fire_task[0] drove 9.2 ps
-# of wire at FF to its one load. The hold repair counted it as the top's and
-# met the budget at +3.4 ps, while the check, which counts it as the
-# partition's, read -5.1 ps.
+# Such a wire can carry several ps at FF: 9.2 ps from u_bank1/fire_task[0]
+# to its one load on the re-fire change's top.
 proc budget_other_side {pin direction} {
   set found {}
   foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
