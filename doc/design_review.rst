@@ -266,12 +266,16 @@ top's timing did not see what the project's own checks measure.
        480fd26 the fire outputs of the east column came up to 18.0 ps below the
        hold side of their budget at FF, and three ports were over at SS.
      - serious
-     - The top's timing ECO assigns each partition arc the time that its
-       budget allows, from the copy's mean register arrival, so its setup and
-       hold repairs meet the budgets (``flow/sdu_top/port_budgets.tcl``).
+     - The top's timing ECO and its hold repair assign each partition arc
+       the time that its budget allows, from the copy's mean register
+       arrival, so their setup and hold repairs meet the budgets
+       (``flow/sdu_top/port_budgets.tcl``). On the hold side they count the
+       top's wire of each port net as the partition's, as the check does,
+       and keep 3 ps over the budget's lower end.
      - ``make check-port-budgets``, ``check-port-budgets-ff``: all 868 ports
-       within their budgets at SS and FF in the run at 10cadda (worst hold
-       side +1.1 ps), frozen and after the late change. Pass
+       within their budgets at SS and FF on the 850 MHz top of 425148f
+       (worst hold side +1.8 ps), frozen and after the late change, and on
+       the 900 MHz top (+7.0 ps). Pass
    * - L3
      - ``rsp_valid`` of ``u_bank0`` reaches the APB core through an OR tree of
        about 400 um that runs from the north margin to the south margin, and

@@ -151,41 +151,41 @@ The table is written by ``flow/common/interface_tables.py`` from the
 abstract.
 
 The port budgets as the partition meets them in place are below, from flat
-timing of both levels in the ``make signoff`` run at commit 10cadda (Release
-1.0). For each port bus the setup side is the largest outside part over the
-four copies at SS and FF, and the hold side the smallest. A setup side above
-705.6 ps or a hold side below 0 would miss the budget, and none does. The
-run from an empty ``build/`` at commit 0bceccf, with the same design and flow,
-gave the same figures. The run of Release 1.1 from an empty ``build/`` at
-commit 98f40f9 gave the same worst sides (``u_bank0/rsp_data[6]`` 679.9 ps at
-SS, ``u_bank3/fire_class[1]`` +1.1 ps at FF); the table was not written again
-from it.
+timing of both levels on the 850 MHz top of commit 425148f (the re-fire
+change's RTL of a86c2ec), with ``make check-port-budgets`` and
+``check-port-budgets-ff``. For each port bus the setup side is the largest
+outside part over the four copies at SS and FF, and the hold side the
+smallest. A setup side above 705.6 ps or a hold side below 0 would miss the
+budget, and none does: the worst setup side is ``u_bank0/cfg_index[3]`` at
+681.1 ps (SS) and the worst hold side ``u_bank3/fire_source[9]`` at +1.8 ps
+(FF). The top after the late change gives the same worst sides and bus figures
+within 0.1 ps.
 
 ===============  ====  ======  ===============  ==============
 Port             Bits  Dir     Setup side (ps)  Hold side (ps)
 ===============  ====  ======  ===============  ==============
-``cfg_data``     33    input   651.5            95.1
-``cfg_index``    9     input   595.3            105.7
-``cfg_op``       3     input   547.9            108.3
-``cfg_valid``    1     input   468.5            41.9
-``fire_ready``   1     input   336.7            38.3
-``rst_n``        1     input   445.5            78.7
-``scan_in``      4     input   251.8
-``upd_incr``     20    input   396.4            28.6
-``upd_index``    9     input   380.6            32.5
-``upd_source``   32    input   459.4            20.1
-``upd_valid``    1     input   454.5            47.3
-``cfg_ready``    1     output  515.3            26.2
-``fire_class``   2     output  634.8            1.1
-``fire_code``    2     output  294.9            13.4
-``fire_index``   9     output  271.6            1.8
-``fire_source``  32    output  317.1            1.5
-``fire_task``    10    output  323.4            3.8
-``fire_valid``   1     output  291.7            44.4
-``rsp_data``     40    output  679.9            55.8
-``rsp_valid``    1     output  666.5            49.1
-``scan_out``     4     output  394.7
-``upd_ready``    1     output  525.7            48.0
+``cfg_data``     33    input   668.2            103.7
+``cfg_index``    9     input   681.1            129.9
+``cfg_op``       3     input   569.5            133.6
+``cfg_valid``    1     input   414.5            52.0
+``fire_ready``   1     input   311.2            24.3
+``rst_n``        1     input   629.0            245.0
+``scan_in``      4     input   252.5
+``upd_incr``     20    input   484.8            31.3
+``upd_index``    9     input   465.2            33.7
+``upd_source``   32    input   516.6            22.7
+``upd_valid``    1     input   406.8            51.6
+``cfg_ready``    1     output  512.7            27.4
+``fire_class``   2     output  444.3            9.6
+``fire_code``    2     output  307.0            41.2
+``fire_index``   9     output  266.7            11.7
+``fire_source``  32    output  292.1            1.8
+``fire_task``    10    output  332.1            2.4
+``fire_valid``   1     output  316.6            11.9
+``rsp_data``     40    output  648.9            33.5
+``rsp_valid``    1     output  631.7            22.3
+``scan_out``     4     output  379.5
+``upd_ready``    1     output  389.0            32.7
 ===============  ====  ======  ===============  ==============
 
 The table is written by ``flow/common/interface_tables.py`` from the port

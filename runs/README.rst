@@ -421,3 +421,33 @@ before the real views existed. Every SRAM view is typical-only and derated by
      - 0
      - 3,094
      - ``sdu_refire_series.rst``
+   * - sdu_top, re-fire change, timing ECO and hold repair with the hold side split as the port-budget check splits it
+     - 425148f
+     - sign-off, SIGNOFF PASS (own checks: skew at SS misses; port budgets pass)
+     - +35.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,244
+     - ``sdu_top_port_budgets.rst``
+   * - sdu_top_eco, re-fire change, on that top
+     - 425148f
+     - sign-off, SIGNOFF OPEN (levels, on the partition's open equiv)
+     - +35.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,244
+     - ``sdu_top_port_budgets.rst``
+   * - sdu_top_900, re-fire change, timing ECO and hold repair with the same split
+     - 425148f
+     - sign-off, SIGNOFF PASS (own checks: skew at SS misses)
+     - +78.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,092
+     - ``sdu_top_port_budgets.rst``

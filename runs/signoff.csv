@@ -56,31 +56,31 @@ sdu_top,core_area_um2,66134.9
 sdu_top,die_area_um2,67303.6
 sdu_top,excepted_endpoints,424
 sdu_top,exceptions,12
-sdu_top,hold_slack_ns,0.006512
+sdu_top,hold_slack_ns,0.005751
 sdu_top,max_delays_ns,1.176
 sdu_top,period_ns,1.176
 sdu_top,power_mw,185.462
-sdu_top,setup_slack_ns,0.036492
+sdu_top,setup_slack_ns,0.035662
 sdu_top,synth_cells,15739
 sdu_top,timed_endpoints,19932
-sdu_top,wire_length_um,382390
+sdu_top,wire_length_um,382420
 sdu_top_900,bench_cycles,22686
 sdu_top_900,bench_dispatch_rate_milli,1000
 sdu_top_900,bench_fire_latency_cycles,17
 sdu_top_900,bench_update_rate_milli,1000
-sdu_top_900,cell_area_um2,3094.46
+sdu_top_900,cell_area_um2,3092.04
 sdu_top_900,core_area_um2,66134.9
 sdu_top_900,die_area_um2,67303.6
 sdu_top_900,excepted_endpoints,424
 sdu_top_900,exceptions,12
-sdu_top_900,hold_slack_ns,0.006623
+sdu_top_900,hold_slack_ns,0.00684
 sdu_top_900,max_delays_ns,1.111
 sdu_top_900,period_ns,1.111
-sdu_top_900,power_mw,192.686
-sdu_top_900,setup_slack_ns,0.073908
+sdu_top_900,power_mw,192.685
+sdu_top_900,setup_slack_ns,0.07808
 sdu_top_900,synth_cells,15739
 sdu_top_900,timed_endpoints,19932
-sdu_top_900,wire_length_um,304941
+sdu_top_900,wire_length_um,304920
 sdu_top_eco,bench_cycles,21980
 sdu_top_eco,bench_dispatch_rate_milli,1000
 sdu_top_eco,bench_fire_latency_cycles,17
@@ -90,11 +90,11 @@ sdu_top_eco,core_area_um2,66134.9
 sdu_top_eco,die_area_um2,67303.6
 sdu_top_eco,excepted_endpoints,424
 sdu_top_eco,exceptions,12
-sdu_top_eco,hold_slack_ns,0.006512
+sdu_top_eco,hold_slack_ns,0.005751
 sdu_top_eco,max_delays_ns,1.176
 sdu_top_eco,period_ns,1.176
 sdu_top_eco,power_mw,185.468
-sdu_top_eco,setup_slack_ns,0.036492
+sdu_top_eco,setup_slack_ns,0.035662
 sdu_top_eco,synth_cells,15739
 sdu_top_eco,timed_endpoints,19932
-sdu_top_eco,wire_length_um,382390
+sdu_top_eco,wire_length_um,382420

@@ -14,7 +14,7 @@ function after the late change again, as a drop-in for the 850 MHz unit.
 ![sdu_top routed](runs/sdu_top_routed.png)
 
 The picture shows the routed 850 MHz top of the re-fire change's runs (flow
-at b81424f), after its timing ECO and hold repair, drawn by
+at 425148f), after its timing ECO and hold repair, drawn by
 `flow/sdu_top/layout_png.py`: the four partitions in a 2 x 2 array around
 the horizontal spine, the crossbar strip along the west edge, and the
 fire-queue and descriptor SRAMs in facing pairs in the east region. The
@@ -28,11 +28,16 @@ section Re-fire series below). The RTL of the change is that of commit
 a86c2ec, and every configuration was built again from it: the partition and
 the top at 850 MHz, the late change at both levels, and the 900 MHz grade at
 both levels. These runs were made stage by stage with the `make` targets of
-`make signoff`, from an empty `build/`, on the flow of commit b81424f (the
-RTL, constraints and flow files that they read have not changed since). A
-single `make signoff` from a fresh clone has not been run on this design, so
-no release is made from it, and Release 1.1 at 98f40f9 stays the last
-release. Release 1.2 (the 900 MHz grade) was not released either.
+`make signoff`, from an empty `build/`. The partitions, their late change
+and the tops up to their routed databases ran on the flow of commit b81424f;
+the tops' timing ECO, its hold repair and everything after them (sign-off,
+the late change's top and every own check of the tops) ran again on the
+flow of commit 425148f, which changed only the ECO's port budgets
+(`flow/sdu_top/port_budgets.tcl`). The RTL, constraints and flow files that
+these runs read have not changed since. A single `make signoff` from a fresh
+clone has not been run on this design, so no release is made from it, and
+Release 1.1 at 98f40f9 stays the last release. Release 1.2 (the 900 MHz
+grade) was not released either.
 
 Signed off on these runs, with `--record`: `sdu_bank`, `sdu_top`,
 `sdu_bank_900` and `sdu_top_900` (SIGNOFF PASS). The late change's partition
@@ -40,35 +45,36 @@ Signed off on these runs, with `--record`: `sdu_bank`, `sdu_top`,
 undecided at the sign-off command's conflict limit; the item stands on the
 pending list as a fault of the command, the project's
 `make eco-bank-equiv-rest` proves it, and `sdu_bank_eco` and `sdu_top_eco`
-end SIGNOFF OPEN. Two of the project's own checks miss on the new layouts,
-skew at SS (all three tops) and the partition port budgets at FF (the
-850 MHz top and its late change). Both stand on the pending list, so these
-runs do not sign the design off (see Open).
+end SIGNOFF OPEN. One of the project's own checks misses on the new
+layouts, skew at SS (all three tops). It stands on the pending list, so these
+runs do not sign the design off (see Open). Every partition port is within
+its budget at SS and FF on all three tops.
 
-The figures below come from the runs of the flow at b81424f on the RTL of
-a86c2ec. Release 1.1's figures are in `runs/signoff.csv` at its commit and in
-the section Release 1.1, and Release 1.0's in `runs/README.rst`.
+The figures below come from the runs on the RTL of a86c2ec: the partitions
+on the flow of b81424f, the tops' timing ECO and every step after it on that
+of 425148f. Release 1.1's figures are in `runs/signoff.csv` at its commit and
+in the section Release 1.1, and Release 1.0's in `runs/README.rst`.
 
 | Target | Limit | 850 MHz | Late change | 900 MHz grade (limit where it differs) |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +44.0 ps, TNS 0; top: +36.5 ps; flat: +36.5 ps (func), +466.9 ps (shift) | partition +44.0 ps; top +36.5 ps; flat +36.5 ps | 1.111 ns: partition +11.4 ps; top +73.9 ps; flat +14.3 ps (func), +420.6 ps (shift) |
-| Hold | 0 ps | partition +6.2 ps at FF; top +6.5 ps, worst of every mode and corner; flat +26.9 ps at SS, +6.2 ps at FF (func and shift) | partition +6.2 ps; top +6.5 ps; flat +6.2 ps at FF | partition +8.0 ps; top +6.6 ps; flat +28.7 ps at SS, +6.6 ps (func) and +8.0 ps (shift) at FF |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | partition: setup WNS +44.0 ps, TNS 0; top: +35.7 ps; flat: +35.7 ps (func), +466.9 ps (shift) | partition +44.0 ps; top +35.7 ps; flat +35.7 ps | 1.111 ns: partition +11.4 ps; top +78.1 ps; flat +14.3 ps (func), +415.7 ps (shift) |
+| Hold | 0 ps | partition +6.2 ps at FF; top +5.8 ps, worst of every mode and corner; flat +26.5 ps at SS, +5.8 ps at FF (func and shift) | partition +6.2 ps; top +5.8 ps; flat +5.8 ps at FF | partition +8.0 ps; top +6.8 ps; flat +25.9 ps at SS, +6.8 ps (func) and +8.0 ps (shift) at FF |
 | Sign-off | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 29 checks | partition SIGNOFF OPEN, 28 passed, `equiv` open (a fault of the command, see Open); top SIGNOFF OPEN, 29 passed, `levels` open on the partition's run | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks |
 | Late change size | metal-only ECO, outline and pins kept | | partition: 0 cells added, moved or removed, 64 nets rerouted; top: 0 cells and 0 nets changed by the new partition views | the grade includes the late change |
 | Sustained updates per partition | 1,000 per 1,000 cycles | 1,000 (`test=workload`, while no re-fire series runs) | 1,000 | 1,000 |
 | Sustained dispatch | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 |
 | Fire latency, empty queues | at most 19 cycles | 17 (`test=latency`) | 17 | 17 |
 | Probes beside six re-fire series | 22 and 24 cycles, read 70 ns (`tb/README.rst`) | 14 and 14 cycles, read 60 ns (`test=refire_order`) | the same run | the same run |
-| Clock insertion, corner pin to any sink, SS | at most 595 ps | 468.9 ps at SS, 301.8 ps at FF | 468.9 ps, 301.8 ps | 466.4 ps, 295.5 ps |
-| Skew across both levels, SRAM pins included, with OCV | at most 100 ps | **115.9 ps at SS (miss, see Open)**, 85.0 ps at FF; late spread alone 80.5 and 60.7 ps | **115.9 ps at SS (miss)**, 85.0 ps at FF | **120.2 ps at SS (miss)**, 84.8 ps at FF; late spread 87.3 ps at SS |
+| Clock insertion, corner pin to any sink, SS | at most 595 ps | 468.9 ps at SS, 301.8 ps at FF | 468.9 ps, 301.8 ps | 468.5 ps, 297.5 ps |
+| Skew across both levels, SRAM pins included, with OCV | at most 100 ps | **115.9 ps at SS (miss, see Open)**, 85.0 ps at FF; late spread alone 80.6 and 60.7 ps | **115.9 ps at SS (miss)**, 85.0 ps at FF | **122.4 ps at SS (miss)**, 86.9 ps at FF; late spread 87.1 ps at SS |
 | Partition register skew | 35 ps share | 28.4 ps | 28.4 ps | 36.8 ps |
 | SLVT share | at most 28% | partition 15.1%, top 0.0%, chip 11.9% | partition 15.1%, top 0.0%, chip 11.9% | partition 14.5%, top 0.0%, chip 11.6% |
 | Static IR drop, partition share, worse column and rail | at most 0.5% | 0.341%, VDD, east column | 0.341%, VDD, east column | 0.371%, VSS, east column |
 | Static IR drop, top share | at most 2.5% | 1.21% | 1.21% | 1.26% |
 | Channel width between partitions | at most 12 um | 11.88 um between rows, 11.664 um between columns | the same outline | 11.88 um, 11.664 um |
-| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | SS: all 868 ports within (worst setup side `u_bank0/cfg_index[3]` 681.1 ps); **FF: 8 hold-side misses (worst `u_bank1/fire_task[0]` -5.1 ps, see Open)** | SS within; **FF: the same 8 misses** | 666.6 ps outside: SS and FF within (worst hold side +3.6 ps at FF) |
+| Partition port budgets in flat timing | 60% of the period outside, hold side 0 | all 868 ports within at SS and FF (worst setup side `u_bank0/cfg_index[3]` 681.1 ps at SS, worst hold side `u_bank3/fire_source[9]` +1.8 ps at FF) | the same worst sides | 666.6 ps outside: SS and FF within (worst setup side 630.4 ps, worst hold side +7.0 ps at FF) |
 | Partition cells | 21,000 estimate, 42,000 ceiling | 17,467 synthesized, 21,432 routed | 17,384 synthesized (patched RTL), 21,432 routed | 17,384 synthesized, 21,640 routed |
-| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,842 routed | 22,842 routed | 15,739 synthesized, 21,562 routed |
+| Top cells | 12,000 estimate, 24,000 ceiling | 15,739 synthesized, 22,842 routed | 22,842 routed | 15,739 synthesized, 21,524 routed |
 | Partition starting utilization | 52% | 51.84% | the frozen outline | 51.71% |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% in the partition | 100% and 100% in the partition |
 | Mutants, all and control | sign-off's bars | partition 90% and 95%, top 93.3% and 95% | partition 90% and 95% | partition 90% and 95% |
@@ -98,12 +104,14 @@ partition ECO routing only its 64 touched nets; the hand-off views
 longer hold the partition (review Q1 to Q6); the partition's IR drop is
 analysed at the feed points of both columns in every partition
 configuration; skew is measured with the OCV of the branches that a pair
-does not share, less the common path's credit.
+does not share, less the common path's credit; every partition port meets
+its budget at SS and FF on the 850 MHz top, its late change and the 900 MHz
+top.
 
 Open (each on `signoff/pending`):
 
 - Skew across both levels at SS: 115.9 ps on the 850 MHz top and its late
-  change, 120.2 ps on the 900 MHz top, against 100 ps
+  change, 122.4 ps on the 900 MHz top, against 100 ps
   (`make top-clock-insertion`, and the same check in `make eco-checks` and
   `make grade-checks`; every one passes at FF). The measure now holds the
   early derate of the unshared branches, about 35 ps at the worst pair, where
@@ -113,22 +121,14 @@ Open (each on `signoff/pending`):
   clock pin of `u_bank0` (900 MHz); the dispatch registers of port 7 are the
   next latest, 10.6 ps earlier than `beat_q`. A change of the top's clock
   tree is needed; none was made in these runs.
-- Partition port budgets at FF on the 850 MHz top and its late change: 8 of
-  868 ports miss the hold side, fire outputs of `u_bank1` (7) and `u_bank3`
-  (1), worst `u_bank1/fire_task[0]` at -5.1 ps against 0
-  (`make check-port-budgets-ff`). Flat hold at FF passes at +6.2 ps. The
-  timing ECO held these arcs to their budgets before routing, the routed
-  clock branches of its clock balance moved them (27 misses, worst -7.0 ps),
-  and the hold repair after the ECO, which now holds the budgets too, left
-  8: routing took about 10 ps of its estimate. The grade's top meets its
-  budgets (worst hold side +3.6 ps).
 - `sdu_bank_eco:equiv:registers`, a fault of the sign-off command: `equiv`
   leaves the next state of `u_counter_ram.wb2_word[63]` (the overall parity
   bit of the write-back word) undecided at its limit of 50,000 conflicts per
   SAT call, so `sdu_bank_eco` and, through its `levels` check, `sdu_top_eco`
   end SIGNOFF OPEN. `make eco-bank-equiv-rest` proves every output of the
   miter that `equiv` writes with up to 5 million conflicts (2.47 million
-  used), and stands in.
+  used), and stands in. The command's `equiv` run again on the same
+  databases with signoff 1.6d gives the same undecided register.
 - A `make signoff` from a fresh clone and `make release` on this design
   (`make release` holds every configuration to the release bars, which the
   open items above fail). `make handoff` was run on these databases (78
@@ -140,7 +140,7 @@ at least every other slot, so the sustained rate of one update per cycle
 holds only without series (review Q6); a replay re-fires 32 counters for one
 that owes a fire, and finds latent uncorrectable words of counters that owe
 nothing (review Q4); the top's ECO routes its clock-balance pads without
-timing them on wires, which both open items come from; the partition's
+timing them on wires; the partition's
 clock nets keep the default rule and the top's use double spacing at
 minimum width; the scan flush runs at zero delay with both clocks in phase;
 the router stopped once in the grade's ECO on a pin without an access point
@@ -183,7 +183,11 @@ routed ECO (the clock balance moved a scan hop from +10.0 ps in the ECO to
 -3.9 ps routed), the ECO keeps a hold margin of 10 ps at 850 MHz as in the
 grade, and its detailed route gives new global routes to the nets around a
 pin that the router found without an access point (DRT-1231) and routes
-again. `runs/sdu_refire_series.rst` records the runs. `make signoff` has 54
+again. Both the ECO and the hold repair hold the partitions' port budgets
+where `make check-port-budgets` splits them: on the hold side the top's wire
+of each port net counts as the partition's, and 3 ps are kept over the
+budget's lower end (`PORT_BUDGET_HOLD_MARGIN`). `runs/sdu_refire_series.rst`
+and `runs/sdu_top_port_budgets.rst` record the runs. `make signoff` has 54
 steps. No ECO script or patch of an earlier layout became unused.
 
 ## Release 1.2 (not released)
