@@ -62,6 +62,8 @@ to their routed databases before the timing ECO use neither the changed
 script nor the new variable, and their databases were kept; the timing ECO,
 the hold repair, the sign-off runs and every own check of the three tops
 ran again, each at eight threads, the 850 MHz and 900 MHz tops side by side.
+The timing ECOs started at commit 34cfaf5, whose ``port_budgets.tcl``
+differs from 425148f's in one comment only.
 
 Runs
 ----
