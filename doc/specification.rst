@@ -928,12 +928,13 @@ for comparison. That spread compares late arrivals only, so it leaves out
 the early derate of the branches that are not shared.
 
 On the sign-off outputs of the 850 MHz levels built from the RTL of commit
-a86c2ec (the top's timing ECO and its hold repair), the check gives:
+a86c2ec (the top's timing ECO and its hold repair on the flow of commit
+425148f), the check gives:
 
 ======  =========  ================  ==========================  =====
 Corner  Skew (ps)  Late spread (ps)  Shared pin, credit (ps)     Limit
 ======  =========  ================  ==========================  =====
-SS      115.9      80.5              ``clk_hub/Y``, 12.7         100
+SS      115.9      80.6              ``clk_hub/Y``, 12.7         100
 FF      85.0       60.7              ``clk_hub/Y``               100
 ======  =========  ================  ==========================  =====
 
@@ -943,7 +944,7 @@ spare data flop of the fire queue's skid buffer for partition 3 (early
 340.3 ps), so the target is missed by 15.9 ps. The next latest registers,
 the data registers of dispatch port 7, are 10.6 ps earlier than ``beat_q``,
 so removing the late clock alone does not close it. The late change's top
-gives the same figures, and the 900 MHz top 120.2 ps at SS and 84.8 ps at FF,
+gives the same figures, and the 900 MHz top 122.4 ps at SS and 86.9 ps at FF,
 between ``beat_q`` and a counter SRAM clock pin of ``u_bank0``. The OCV of the branches
 that the pair does not share is about 35 ps, against the 15 ps of the split
 above, because the earliest and latest pins part at the hub. The miss stands
